@@ -91,8 +91,8 @@ testbench run named there passes on the RTL.
    * - D1
      - ``core_rst_n`` enters on the west edge at 50% of the period and must reach the header valid registers of pipe 3 and the reset pin of ``u_pipe3``, some 500 um east, in the same cycle, while the partition takes another 50% for its own reset paths. The partition's clock pin is also clocked one insertion delay early.
      - high
-     - Not made yet. The reset must either be registered ahead of each site, which adds a cycle of reset latency and changes the interface, or the partition's share of the reset budget must shrink.
-     - runs quinag_encap-r2 (placed -64.2 ps, -321.4 ps after global routing)
+     - Fixed. ``core_rst_n`` is registered once on the west edge and every core register, the partitions included, is reset from the copy, which has a whole cycle to cross the die. The core acts on the reset one edge later, as the interface specification states. The partition and its budget are unchanged.
+     - tests ``core_reset``, ``axi_reset``; runs quinag_encap-r2 (before: placed -64.2 ps, -321.4 ps after global routing) and quinag_encap-r4
 
 The first review also checked cases that hold as specified: record wrap
 (granule 1022 with four granules and granule 1023 with one), slot writes

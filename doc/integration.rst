@@ -77,8 +77,15 @@ Resets
 ``core_rst_n`` and ``axi_rst_n`` are active low and synchronous, each to its
 clock. Each must be driven by a flop on that clock, since the block budgets it
 at 50% of that clock's period. They can be asserted and released independently,
-and a one-cycle ``core_rst_n`` pulse is a full core reset. The behaviour of
-each reset is given in the interface specification, section Resets.
+and a one-cycle ``core_rst_n`` pulse is a full core reset. The core acts on
+``core_rst_n`` one ``core_clk`` edge after the port, because the block registers
+it before distribution. The behaviour of each reset is given in the interface
+specification, section Resets.
+
+Each partition's ``core_rst_n`` pin is driven by that register. It is launched
+at the top's register clock and reaches every site well within the 50% of the
+period that the partition budgets for it, while the pin at the top keeps its
+own 50% budget for the short path to the register.
 
 Scan
 ----

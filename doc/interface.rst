@@ -462,11 +462,12 @@ loads into the four site registers, one per pipe, in a cycle in which the queue
 is occupied, no site is pending and no site delivered in the previous cycle.
 All four sites then become pending from the next cycle, and the queue empties.
 When site p is pending in a cycle in which ``ptr<p>`` presents ``slot`` set and
-``valid`` clear, and ``core_rst_n`` is high, the site delivers the write in
-that slot and stops being pending. ``u_pipe<p>`` then sees ``wr_valid`` in the
-next cycle together with the registered slot. Lookups presented at ``ptr<p>``
-in the cycle after the delivering slot, or later, see the write, and lookups
-presented before it don't.
+``valid`` clear, and ``core_rst_n`` is high in that cycle and in the one
+before, the site delivers the write in that slot and stops being pending.
+``u_pipe<p>`` then sees ``wr_valid`` in the next cycle together with the
+registered slot. Lookups presented at ``ptr<p>`` in the cycle after the
+delivering slot, or later, see the write, and lookups presented before it
+don't.
 
 STATUS bit p reads 1 while site p is pending or the queue is occupied, with no
 gap when the queue word moves into the sites. Once STATUS has read 0 for all
@@ -550,7 +551,10 @@ contents are not reset.
 Core reset
 ~~~~~~~~~~
 
-Let r be the first ``core_clk`` edge that samples ``core_rst_n`` low.
+The core acts on a copy of ``core_rst_n`` registered at each ``core_clk``
+edge, so every item below follows the port one edge later. The edges are
+counted at the port. Let r be the first edge that samples ``core_rst_n`` low,
+and h the first edge after r that samples it high again.
 
 .. list-table::
    :header-rows: 1
@@ -559,15 +563,15 @@ Let r be the first ``core_clk`` edge that samples ``core_rst_n`` low.
    * - Item
      - Behaviour
    * - Lookups
-     - A pointer is looked up only if the edge that samples it also samples ``core_rst_n`` high. A pointer presented in the first cycle after the reset is looked up as usual.
+     - A pointer is looked up only if ``core_rst_n`` is sampled high both at the edge that samples the pointer and at the edge before. A pointer sampled at edge h, together with the first high sample of ``core_rst_n``, is dropped. The first pointer looked up after the reset is one sampled at edge h+1.
    * - Headers
-     - ``hdr<p>_valid`` is low after each edge that samples ``core_rst_n`` low. A header that would be presented after edge r is lost. ``hdr<p>_data``, ``hdr<p>_mask`` and ``hdr<p>_tag`` are undefined until the first header after the reset.
+     - ``hdr<p>_valid`` is first cleared at edge r+1 and is low after every edge from r+1 to h+6. The headers that would have been presented there are lost, and a header presented after edge r is kept. ``hdr<p>_data``, ``hdr<p>_mask`` and ``hdr<p>_tag`` are undefined until the first header after the reset.
    * - Broadcast
      - Queue and sites are cleared, and writes that some pipe has not yet taken are lost. Shadows and pipes can then differ, and software rewrites the tables.
    * - Port reset
-     - Follows ``core_rst_n`` three core edges later, starting at the third core edge after r, and lasts at least two core cycles. A reset that only one core edge sees, one that falls between two ``axi_clk`` edges included, is a full core reset.
+     - Acts at the core edges from r+4 to h+4, so it lasts at least two core cycles. A reset that only one core edge sees, one that falls between two ``axi_clk`` edges included, is a full core reset.
    * - Acceptance
-     - A transfer can still be accepted at the first ``axi_clk`` edge after r. From then on none is accepted until the port reset has ended. A transfer presented in the first cycle after ``core_rst_n`` returns high is held and then accepted.
+     - A transfer can still be accepted at the first ``axi_clk`` edge after edge r+1. From then on none is accepted until the port reset has ended. A transfer presented in the first cycle after ``core_rst_n`` returns high is held and then accepted.
    * - Transfers in flight
      - A transfer whose response has not appeared at the port by the time the port reset starts is answered SLVERR. It may or may not have been executed. A response that has already appeared is kept until it is taken.
    * - Allocator

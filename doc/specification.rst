@@ -335,9 +335,14 @@ the core finishes the old one.
 A core reset empties the pipes, clears the broadcast queue and the sites,
 clears OWNER and rebuilds the free list. Headers in flight are lost, and table
 writes not yet taken by all pipes are lost. The tables must then be rewritten.
-The pipes and the pointer and header registers take ``core_rst_n`` directly.
-The register port, allocator, broadcast and sites take a port reset derived
-from it. A core flop samples the reset, the AXI side sees that flop and drops
+``core_rst_n`` is registered once on the west edge, and every core register,
+the four partitions included, is reset from that copy (``core_rst_retimed_n``).
+The port budget leaves half a cycle, which cannot carry the reset across the
+500 um to ``u_pipe3`` and on to the partition's registers. The copy has a whole
+cycle, so the core acts on the reset one ``core_clk`` edge after the port. The
+pipes and the pointer and header registers take the copy directly. The
+register port, allocator, broadcast and sites take a port reset derived from
+it. A core flop samples the copy, the AXI side sees that flop and drops
 its ready signals, and only then is the port logic reset, for at least two core
 cycles. This order keeps a reset pulse that only a core edge sees (one core
 cycle long, between two ``axi_clk`` edges) a full core reset. Without it the

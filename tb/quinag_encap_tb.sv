@@ -185,6 +185,7 @@ module quinag_encap_tb;
   bit driven_from_file [PIPES];
 
   expected_header_t expected_headers [PIPES][$];
+  logic [15:0] header_tags [PIPES][$];
   bit hold_armed [PIPES];
   logic [511:0] held_data [PIPES];
   logic [63:0] held_mask [PIPES];
@@ -215,12 +216,14 @@ module quinag_encap_tb;
   logic core_rst_n_next;
   logic axi_rst_n_next;
   logic core_rst_n_driven;
+  logic core_rst_n_retimed;
   logic axi_rst_n_driven;
   logic axi_reset_sampled;
   bit core_reset_acted;
   bit axi_reset_acted;
   bit in_core_reset;
   int core_reset_edge;
+  int port_low_edge;
   int first_axi_edge_after_reset;
   int no_accept_from;
   int no_accept_until;
@@ -606,7 +609,7 @@ module quinag_encap_tb;
   endfunction
 
   function automatic bit killed_on_arrival(int edge_index);
-    return core_reset_edge > 0 && edge_index > core_reset_edge && edge_index <= first_axi_edge_after_reset;
+    return core_reset_edge > 0 && edge_index >= core_reset_edge && edge_index <= first_axi_edge_after_reset;
   endfunction
 
   function automatic void write_accepted_at(int edge_index);
@@ -894,6 +897,7 @@ module quinag_encap_tb;
   end
 
   logic previous_core_rst_n;
+  logic previous_core_rst_n_retimed;
   logic previous_axi_rst_n;
 
   function automatic void check_headers();
@@ -907,6 +911,7 @@ module quinag_encap_tb;
           entry = expected_headers[pipe].pop_front();
           check_one_header(pipe, entry);
         end
+        header_tags[pipe].push_back(hdr_tag[pipe]);
         hold_armed[pipe] = 1;
         held_data[pipe] = hdr_data[pipe];
         held_mask[pipe] = hdr_mask[pipe];
@@ -1092,19 +1097,24 @@ module quinag_encap_tb;
     if (core_reset_acted) check_headers();
     take_pointers();
 
-    if (!core_rst_n_driven && previous_core_rst_n) core_reset_begins(cycle + 1);
-    if (!core_rst_n_driven) core_reset_acted = 1;
+    // The core acts on core_rst_n registered once, so the core reset rules below take the value that the
+    // port had one edge earlier, and the edge numbers passed on are those at which the core acts.
+    core_rst_n_retimed = previous_core_rst_n;
+    if (!core_rst_n_driven && previous_core_rst_n) port_low_edge = cycle + 1;
+    if (!core_rst_n_retimed && previous_core_rst_n_retimed) core_reset_begins(cycle + 1);
+    if (!core_rst_n_retimed) core_reset_acted = 1;
     if (trace && core_rst_n_driven != previous_core_rst_n) $display("trace %0d: core_rst_n %0d", cycle + 1, core_rst_n_driven);
     if (trace && axi_rst_n_driven != previous_axi_rst_n) $display("trace %0d: axi_rst_n %0d", cycle + 2, axi_rst_n_driven);
-    if (!core_rst_n_driven) begin
+    if (!core_rst_n_retimed) begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         hold_armed[pipe] = 0;
         while (expected_headers[pipe].size() && expected_headers[pipe][$].presented + LATENCY >= cycle + 1)
           void'(expected_headers[pipe].pop_back());
       end
     end
-    if (core_rst_n_driven && !previous_core_rst_n) core_reset_ends(cycle + 1);
+    if (core_rst_n_retimed && !previous_core_rst_n_retimed) core_reset_ends(cycle + 1);
     previous_core_rst_n = core_rst_n_driven;
+    previous_core_rst_n_retimed = core_rst_n_retimed;
 
     if (!axi_rst_n_driven && previous_axi_rst_n) axi_reset_begins();
     previous_axi_rst_n = axi_rst_n_driven;
@@ -1793,13 +1803,15 @@ module quinag_encap_tb;
     for (int round = 0; round < 40; round++) begin
       int write_id;
       int read_id;
+      int read_kind;
       case (random_below(3))
         0: write_id = post_write(FREE_ADDRESS, random_below(256), 4'hF, random_below(3), random_below(3));
         1: write_id = post_write(OWNER_ADDRESS, random_word(), 4'hF, random_below(3), random_below(3));
         default: write_id = post_write(RECORD_BASE + 16'h0100, random_word(), 4'(random_word()), random_below(3),
                                        random_below(3));
       endcase
-      case (random_below(4))
+      read_kind = random_below(4);
+      case (read_kind)
         0: read_id = post_read(ALLOC_ADDRESS, random_below(3));
         1: read_id = post_read(STATUS_ADDRESS, random_below(3));
         2: read_id = post_read(SLAB_BASE + 16'(4 * random_below(256)), random_below(3));
@@ -1807,6 +1819,12 @@ module quinag_encap_tb;
       endcase
       wait_for(write_id);
       wait_for(read_id);
+
+      // a slab popped beside an OWNER write may carry either tag until it is read back
+      if (read_kind == 0 && data_of[read_id][31]) begin
+        read_id = post_read(SLAB_BASE + 16'(4 * data_of[read_id][7:0]));
+        wait_for(read_id);
+      end
       wait_broadcast_idle();
     end
     set_background(BACKGROUND_IDLE);
@@ -1878,19 +1896,55 @@ module quinag_encap_tb;
     for (int slab = 0; slab < 256; slab++) expect_read(ALLOC_ADDRESS, 32'h8000_0000 | slab);
     expect_read(ALLOC_ADDRESS, 32'h0);
 
-    // an access in the first cycle after the reset ends
+    // an access in the first cycles after the reset ends, at the port and in the core one edge later
+    for (int lag = 0; lag < 4; lag++) begin
+      slot_guard = 1;
+      tick(6);
+      core_rst_n_next = 0;
+      tick(5);
+      core_rst_n_next = 1;
+      tick(lag);
+      id = post_write(OWNER_ADDRESS, 32'h0000_0770 + lag, 4'hF, 0, 0);
+      read_id = post_read(STATUS_ADDRESS, 0);
+      wait_for(id);
+      wait_for(read_id);
+      if (response_of[id] != OKAY) fail($sformatf("write %0d cycles after the core reset was not answered OKAY", lag));
+      expect_read(OWNER_ADDRESS, 32'h0000_0770 + lag);
+      slot_guard = 0;
+    end
+    wait_rebuild();
+
+    // lookups around the reset
+    // The pointer of edge r-6 is the last to give a header, the one sampled with the first high
+    // core_rst_n (edge h) is dropped, and the one of edge h+1 is looked up.
+    set_background(BACKGROUND_IDLE);
     slot_guard = 1;
-    tick(6);
-    core_rst_n_next = 0;
-    tick(5);
-    core_rst_n_next = 1;
-    tick();
-    id = post_write(OWNER_ADDRESS, 32'h0000_0777, 4'hF, 0, 0);
-    read_id = post_read(STATUS_ADDRESS, 0);
-    wait_for(id);
-    wait_for(read_id);
-    if (response_of[id] != OKAY) fail("write just after the core reset was not answered OKAY");
-    expect_read(OWNER_ADDRESS, 32'h0000_0777);
+    for (int length = 1; length <= 4; length++) begin
+      pointer_t pointer;
+      bit expected;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        header_tags[pipe].delete();
+        for (int step = 0; step < 14 + length; step++) begin
+          pointer = random_lookup();
+          pointer.tag = 16'hE000 | 16'(length) << 10 | 16'(pipe) << 8 | 16'(step);
+          plan(pipe, pointer);
+        end
+      end
+      tick(8);
+      core_rst_n_next = 0;
+      tick(length);
+      core_rst_n_next = 1;
+      wait_headers_drained();
+      tick(LATENCY + 2);
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        for (int step = 0; step < 14 + length; step++) begin
+          expected = step <= 2 || step >= 9 + length;
+          if ((16'hE000 | 16'(length) << 10 | 16'(pipe) << 8 | 16'(step)) inside {header_tags[pipe]} != expected)
+            fail($sformatf("pipe %0d pointer of edge r%s%0d around a %0d-cycle reset %s", pipe, step < 8 ? "-" : "+",
+                           step < 8 ? 8 - step : step - 8, length, expected ? "gave no header" : "was looked up"));
+        end
+      end
+    end
     slot_guard = 0;
     wait_rebuild();
 
@@ -1906,7 +1960,7 @@ module quinag_encap_tb;
     tick();
     core_rst_n_next = 1;
     tick();
-    if (core_reset_edge % 2 == 0) fail("bench error: the reset pulse fell on an AXI edge");
+    if (port_low_edge % 2 == 0) fail("bench error: the reset pulse fell on an AXI edge");
     wait_for(id);
     if (response_of[id] != SLVERR) fail("write in flight at a one-cycle core reset was not answered SLVERR");
     wait_for(read_id);
@@ -1928,20 +1982,32 @@ module quinag_encap_tb;
       if (data != 32'h0100_0000) fail($sformatf("STATUS %08h when the rebuild has just ended", data));
     end
 
-    // one-cycle pulses while new transfers are presented: READY must stay low from the second AXI edge on
-    for (int phase = 0; phase < 6; phase++) begin
+    // one-cycle pulses while transfers are presented before, with and after them
+    // Even phases put the pulse between two AXI edges, odd phases on an AXI edge, so that its registered
+    // copy falls between two AXI edges. READY must stay low from the second AXI edge after r+1 on.
+    for (int phase = 0; phase < 12; phase++) begin
+      int offset;
+      bit register_access;
+      offset = phase / 2 - 3;
+      register_access = (phase / 2) % 2;
       slot_guard = 1;
       tick(6);
-      while (cycle % 2 == 0) tick();
-      if (phase < 3) tick(2 * phase);
-      id = post_write(phase % 2 ? OWNER_ADDRESS : FREE_ADDRESS, 32'h0000_0C50 + phase, 4'hF, 0, 0);
-      read_id = post_read(phase % 2 ? ALLOC_ADDRESS : STATUS_ADDRESS, 0);
-      if (phase >= 3) tick(2 * (phase - 3) + 2);
+      while (cycle % 2 == phase % 2) tick();
+      if (offset <= 0) begin
+        id = post_write(register_access ? OWNER_ADDRESS : FREE_ADDRESS, 32'h0000_0C50 + phase, 4'hF, 0, 0);
+        read_id = post_read(register_access ? ALLOC_ADDRESS : STATUS_ADDRESS, 0);
+        tick(-2 * offset);
+      end
       core_rst_n_next = 0;
       tick();
       core_rst_n_next = 1;
+      if (offset > 0) begin
+        tick(2 * offset - 1);
+        id = post_write(register_access ? OWNER_ADDRESS : FREE_ADDRESS, 32'h0000_0C50 + phase, 4'hF, 0, 0);
+        read_id = post_read(register_access ? ALLOC_ADDRESS : STATUS_ADDRESS, 0);
+      end
       tick();
-      if (core_reset_edge % 2 == 0) fail("bench error: the reset pulse fell on an AXI edge");
+      if (port_low_edge % 2 != (phase % 2 == 0 ? 1 : 0)) fail("bench error: the reset pulse fell on the wrong edge");
       wait_for(id);
       wait_for(read_id);
       tick(8);
@@ -2363,12 +2429,15 @@ module quinag_encap_tb;
     core_rst_n = 0;
     axi_rst_n = 0;
     previous_core_rst_n = 0;
+    core_rst_n_retimed = 0;
+    previous_core_rst_n_retimed = 0;
     previous_axi_rst_n = 0;
     axi_reset_sampled = 0;
     core_reset_acted = 0;
     axi_reset_acted = 0;
     in_core_reset = 1;
     core_reset_edge = 1;
+    port_low_edge = 1;
     first_axi_edge_after_reset = 2;
     no_accept_from = 4;
     no_accept_until = 1 << 30;

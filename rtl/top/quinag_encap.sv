@@ -75,6 +75,7 @@ module quinag_encap (
   output logic [23:0]  scan_out
 );
 
+  logic         core_rst_retimed_n;
   logic         port_reset;
   logic         port_hold;
   logic         link_up;
@@ -196,9 +197,10 @@ module quinag_encap (
   // resets
   core_reset_control u_reset_control (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .port_reset (port_reset),
-    .port_hold  (port_hold)
+    .core_rst_n         (core_rst_n),
+    .core_rst_retimed_n (core_rst_retimed_n),
+    .port_reset         (port_reset),
+    .port_hold          (port_hold)
   );
 
   // register port, axi half
@@ -243,7 +245,7 @@ module quinag_encap (
   request_port u_request_port (
     .core_clk          (core_clk),
     .port_reset        (port_reset),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (core_rst_retimed_n),
     .port_hold         (port_hold),
     .link_up           (link_up),
     .write_request     (write_request),
@@ -272,7 +274,7 @@ module quinag_encap (
   request_executor u_executor (
     .core_clk          (core_clk),
     .port_reset        (port_reset),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (core_rst_retimed_n),
     .command_valid     (command_valid),
     .command_write     (command_write),
     .command_address   (command_address),
@@ -312,7 +314,7 @@ module quinag_encap (
   slab_allocator u_allocator (
     .core_clk      (core_clk),
     .port_reset    (port_reset),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_rst_retimed_n),
     .request       (slab_request),
     .request_alloc (slab_alloc),
     .request_free  (slab_free),
@@ -390,7 +392,7 @@ module quinag_encap (
   // pipe 0
   pointer_register u_pointer0 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .in_valid   (ptr0_valid),
     .in_slot    (ptr0_slot),
     .in_addr    (ptr0_addr),
@@ -405,7 +407,7 @@ module quinag_encap (
 
   broadcast_site u_site0 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_rst_retimed_n),
     .port_reset    (port_reset),
     .scan_en       (scan_en),
     .load          (site_load),
@@ -423,7 +425,7 @@ module quinag_encap (
 
   encap_pipe u_pipe0 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .ptr_valid  (pipe0_ptr_valid),
     .ptr_slot   (pipe0_ptr_slot),
     .ptr_addr   (pipe0_ptr_addr),
@@ -444,7 +446,7 @@ module quinag_encap (
 
   header_register u_header0 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .scan_en    (scan_en),
     .in_valid   (pipe0_hdr_valid),
     .in_data    (pipe0_hdr_data),
@@ -459,7 +461,7 @@ module quinag_encap (
   // pipe 1
   pointer_register u_pointer1 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .in_valid   (ptr1_valid),
     .in_slot    (ptr1_slot),
     .in_addr    (ptr1_addr),
@@ -474,7 +476,7 @@ module quinag_encap (
 
   broadcast_site u_site1 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_rst_retimed_n),
     .port_reset    (port_reset),
     .scan_en       (scan_en),
     .load          (site_load),
@@ -492,7 +494,7 @@ module quinag_encap (
 
   encap_pipe u_pipe1 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .ptr_valid  (pipe1_ptr_valid),
     .ptr_slot   (pipe1_ptr_slot),
     .ptr_addr   (pipe1_ptr_addr),
@@ -513,7 +515,7 @@ module quinag_encap (
 
   header_register u_header1 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .scan_en    (scan_en),
     .in_valid   (pipe1_hdr_valid),
     .in_data    (pipe1_hdr_data),
@@ -528,7 +530,7 @@ module quinag_encap (
   // pipe 2
   pointer_register u_pointer2 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .in_valid   (ptr2_valid),
     .in_slot    (ptr2_slot),
     .in_addr    (ptr2_addr),
@@ -543,7 +545,7 @@ module quinag_encap (
 
   broadcast_site u_site2 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_rst_retimed_n),
     .port_reset    (port_reset),
     .scan_en       (scan_en),
     .load          (site_load),
@@ -561,7 +563,7 @@ module quinag_encap (
 
   encap_pipe u_pipe2 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .ptr_valid  (pipe2_ptr_valid),
     .ptr_slot   (pipe2_ptr_slot),
     .ptr_addr   (pipe2_ptr_addr),
@@ -582,7 +584,7 @@ module quinag_encap (
 
   header_register u_header2 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .scan_en    (scan_en),
     .in_valid   (pipe2_hdr_valid),
     .in_data    (pipe2_hdr_data),
@@ -597,7 +599,7 @@ module quinag_encap (
   // pipe 3
   pointer_register u_pointer3 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .in_valid   (ptr3_valid),
     .in_slot    (ptr3_slot),
     .in_addr    (ptr3_addr),
@@ -612,7 +614,7 @@ module quinag_encap (
 
   broadcast_site u_site3 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_rst_retimed_n),
     .port_reset    (port_reset),
     .scan_en       (scan_en),
     .load          (site_load),
@@ -630,7 +632,7 @@ module quinag_encap (
 
   encap_pipe u_pipe3 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .ptr_valid  (pipe3_ptr_valid),
     .ptr_slot   (pipe3_ptr_slot),
     .ptr_addr   (pipe3_ptr_addr),
@@ -651,7 +653,7 @@ module quinag_encap (
 
   header_register u_header3 (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_retimed_n),
     .scan_en    (scan_en),
     .in_valid   (pipe3_hdr_valid),
     .in_data    (pipe3_hdr_data),
@@ -674,13 +676,13 @@ module quinag_encap (
 
   // writes only in update slots
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && site_delivered[0])
+    if (core_rst_retimed_n && site_delivered[0])
       assert (pipe0_ptr_slot && !pipe0_ptr_valid);
-    if (core_rst_n && site_delivered[1])
+    if (core_rst_retimed_n && site_delivered[1])
       assert (pipe1_ptr_slot && !pipe1_ptr_valid);
-    if (core_rst_n && site_delivered[2])
+    if (core_rst_retimed_n && site_delivered[2])
       assert (pipe2_ptr_slot && !pipe2_ptr_valid);
-    if (core_rst_n && site_delivered[3])
+    if (core_rst_retimed_n && site_delivered[3])
       assert (pipe3_ptr_slot && !pipe3_ptr_valid);
   end
 
