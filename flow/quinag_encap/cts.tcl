@@ -88,15 +88,28 @@ set delay_count 0
 
 # The AXI tree has about a hundred sinks and comes out far shorter than the
 # core tree. Delay buffers go in at its root until the AXI half of the
-# handshake is clocked with the core half.
+# handshake is clocked with the core half at SS. A chain of delay buffers
+# shrinks more from SS to FF than the wire-heavy core tree does, so more
+# buffers then go in until the two halves stand equally far apart at both
+# corners, AXI late at SS and early at FF. Hold repair takes up the rest.
 set core_half [register_mean core_clk slow u_request_port.*]
 set root [lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0]
 set root_pin [[$root getInst] getName]/[[$root getMTerm] getName]
 puts "axi_clk tree root $root_pin"
-set added [delay_until $root $root_pin [expr {[pin_arrival $root_pin slow] + $core_half \
-  - [register_mean axi_clk slow u_axi_port.*] - 10.0}] 60 axi_clk_delay]
-puts [format "axi_clk root delayed by %d buffers: handshake at %.1f ps (axi half) and %.1f ps (core half)" \
-  $added [register_mean axi_clk slow u_axi_port.*] $core_half]
+set axi_slow [register_mean axi_clk slow u_axi_port.*]
+set axi_fast [register_mean axi_clk fast u_axi_port.*]
+set added [delay_until $root $root_pin [expr {[pin_arrival $root_pin slow] + $core_half - $axi_slow - 10.0}] 60 axi_clk_delay]
+set scale [expr {([register_mean axi_clk fast u_axi_port.*] - $axi_fast) / ([register_mean axi_clk slow u_axi_port.*] - $axi_slow)}]
+set apart [expr {[register_mean core_clk fast u_request_port.*] - [register_mean axi_clk fast u_axi_port.*] \
+  - ([register_mean axi_clk slow u_axi_port.*] - $core_half)}]
+if {$apart > 0} {
+  set more [expr {$apart / (1.0 + $scale)}]
+  incr added [delay_until $root $root_pin [expr {[pin_arrival $root_pin slow] + $more}] 30 axi_clk_delay]
+}
+foreach corner {slow fast} {
+  puts [format "axi_clk root delayed by %d buffers: handshake at %.1f ps (axi half) and %.1f ps (core half) at %s" \
+    $added [register_mean axi_clk $corner u_axi_port.*] [register_mean core_clk $corner u_request_port.*] $corner]
+}
 
 # Each shared fakeram is clocked about 90 ps ahead of the register mean at SS
 # (45 ps or more at FF), which covers most of its 50 ps hold time on every
@@ -270,6 +283,9 @@ check_sram_clocks $::env(OUT_DIR)/reports/cts_sram_clocks_tree.rpt
 set ::clock_tree_built 1
 read_constraints
 
+# Extra hold margin here (50 ps tried) met 6,556 endpoints and ran out of
+# buffers, because nearly every short path on this top keeps under 50 ps.
+# What the routed clock wires take away is repaired after global routing.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
