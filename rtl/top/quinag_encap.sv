@@ -245,7 +245,7 @@ module quinag_encap (
   request_port u_request_port (
     .core_clk          (core_clk),
     .port_reset        (port_reset),
-    .core_rst_n        (core_rst_retimed_n),
+    .core_rst_n        (core_rst_n),
     .port_hold         (port_hold),
     .link_up           (link_up),
     .write_request     (write_request),
@@ -274,7 +274,7 @@ module quinag_encap (
   request_executor u_executor (
     .core_clk          (core_clk),
     .port_reset        (port_reset),
-    .core_rst_n        (core_rst_retimed_n),
+    .core_rst_n        (core_rst_n),
     .command_valid     (command_valid),
     .command_write     (command_write),
     .command_address   (command_address),
@@ -314,7 +314,7 @@ module quinag_encap (
   slab_allocator u_allocator (
     .core_clk      (core_clk),
     .port_reset    (port_reset),
-    .core_rst_n    (core_rst_retimed_n),
+    .core_rst_n    (core_rst_n),
     .request       (slab_request),
     .request_alloc (slab_alloc),
     .request_free  (slab_free),
@@ -674,15 +674,16 @@ module quinag_encap (
       assert (!s_axi_awready && !s_axi_arready);
   end
 
-  // writes only in update slots
+  // writes only in update slots, held off until the raw reset has been seen,
+  // since the retimed copy is unknown before its first clock
   always_ff @(posedge core_clk) begin
-    if (core_rst_retimed_n && site_delivered[0])
+    if (core_rst_n && site_delivered[0])
       assert (pipe0_ptr_slot && !pipe0_ptr_valid);
-    if (core_rst_retimed_n && site_delivered[1])
+    if (core_rst_n && site_delivered[1])
       assert (pipe1_ptr_slot && !pipe1_ptr_valid);
-    if (core_rst_retimed_n && site_delivered[2])
+    if (core_rst_n && site_delivered[2])
       assert (pipe2_ptr_slot && !pipe2_ptr_valid);
-    if (core_rst_retimed_n && site_delivered[3])
+    if (core_rst_n && site_delivered[3])
       assert (pipe3_ptr_slot && !pipe3_ptr_valid);
   end
 
