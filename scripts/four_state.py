@@ -73,7 +73,10 @@ def main():
 
     # compile
     files = design_files("quinag_encap", replacements) + [ROOT / BENCH]
-    command = ["iverilog", "-g2012", "-gno-specify", "-o", str(image), "-s", BENCH_TOP]
+    # The RTL's assertions are judged by the Verilator runs of the bench and
+    # of the gate simulation. Icarus lacks $past, which one of them uses, so
+    # it compiles none of them.
+    command = ["iverilog", "-g2012", "-gno-specify", "-gno-assertions", "-o", str(image), "-s", BENCH_TOP]
     command += [str(name) for name in files] + ["-l", str(cells)]
     (out / "compile.cmd").write_text(" ".join(command) + "\n")
     try:

@@ -81,20 +81,14 @@ module input_stage #(
     write_data <= wr_data;
   end
 
-  // The reset pin comes from a register of the level above, which is unknown
-  // before its first clock, so the rule below waits until the pin has been
-  // seen low. The flag starts at zero in simulation, feeds only the assertion
-  // and has no place in the netlist.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
-      reset_seen <= 1'b1;
-  end
-
   // writes only in empty update slots
+  // The reset pin comes from a register of the level above, which is unknown
+  // before its first clock. The rule therefore holds from the second edge
+  // that samples the pin high: at the first edge $past has no sampled value
+  // and gives the type's initial value, never a 1.
   always @(posedge core_clk) begin
-    if (reset_seen && core_rst_n && wr_valid) begin
-      assert (ptr_slot && !ptr_valid);
+    if (core_rst_n && wr_valid) begin
+      assert ($past(core_rst_n) !== 1'b1 || (ptr_slot && !ptr_valid));
     end
   end
 
