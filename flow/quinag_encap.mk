@@ -25,6 +25,7 @@ STAGE_TCL_global_place := flow/quinag_encap/global_place.tcl
 STAGE_TCL_scan_stitch := flow/quinag_encap/scan_stitch.tcl
 STAGE_TCL_cts := flow/quinag_encap/cts.tcl
 STAGE_TCL_global_route := flow/quinag_encap/global_route.tcl
+STAGE_TCL_eco := flow/quinag_encap/eco.tcl
 PLACE_CHECK_TCL := flow/quinag_encap/checks.tcl
 
 # top signals on M1 to M7, only M7 over the partitions

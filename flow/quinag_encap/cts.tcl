@@ -79,6 +79,10 @@ proc delay_until {iterm measured target limit prefix} {
       [[$inst findITerm [[$iterm getMTerm] getName]] getNet] setSigType CLOCK
       incr added
     }
+    # Buffers stacked on one spot have no wire between them. Legalized, each
+    # drives about 2 um, and a chain of fifty came out 75 ps slower at SS
+    # (run quinag_encap-r5), so the chain is measured where it will stay.
+    detailed_placement
     estimate_parasitics -placement
     set arrival [pin_arrival $measured slow]
   }
@@ -283,10 +287,22 @@ check_sram_clocks $::env(OUT_DIR)/reports/cts_sram_clocks_tree.rpt
 set ::clock_tree_built 1
 read_constraints
 
-# Extra hold margin here (50 ps tried) met 6,556 endpoints and ran out of
-# buffers, because nearly every short path on this top keeps under 50 ps.
-# What the routed clock wires take away is repaired after global routing.
+# Extra hold margin on every path (50 ps tried) met 6,556 endpoints and ran
+# out of buffers, because nearly every short path on this top keeps under
+# 50 ps. Global routing then took hold from two groups only (run
+# quinag_encap-r4): up to 30 ps at FF from the header outputs, whose budget
+# counts from a register that the routed tree clocks later than the header
+# registers, and up to 60 ps at SS from the core-to-AXI crossings, since the
+# delay chain at the axi_clk root comes out slower on routed wires. Those two
+# groups get that margin here, where the repair runs at placement speed; a
+# repair on global-route wires did not finish a pass on 3,389 endpoints in
+# 20 minutes. The budgets are then read again.
+set_clock_uncertainty -hold [expr {8 + 60}] -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold [expr {8 + 30}] -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_output_delay {*}[at_mean_arrival core_clk] -min -30 [get_ports hdr*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_constraints
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -7,13 +7,11 @@ global_route -congestion_report_file $::env(OUT_DIR)/reports/congestion.rpt -all
 estimate_parasitics -global_routing
 report_stage global_route_unrepaired
 
-# The tree stage repaired hold on estimated wires. The global routes leave
-# about a thousand endpoints short again at FF (run quinag_encap-r2), most by
-# under 60 ps, so hold is repaired here in at most three passes, which bounds
-# the run time that an unbounded repair took there. The last endpoints are
-# repaired on the routed wires in the ECO stage.
+# Hold is repaired in the tree stage, with extra margin where global routing
+# takes hold away, and the rest on the routed wires in the ECO stage. A hold
+# repair here, on global-route wires, did not finish its first pass on 3,389
+# endpoints in 20 minutes (run quinag_encap-r4).
 repair_design
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes 3
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
