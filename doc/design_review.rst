@@ -9,7 +9,7 @@ and mode changes, and one the budgets. Each worked concrete cases through the
 design step by step and reported only faults that it could show with a failing
 case. A second review then worked the register port, the resets and the IR-drop
 analysis again. Findings R1 to R8 come from the first review and C1 to C5 from
-the second, and D1 was found in the layout runs. R1 to R8 and C1 to C5 are
+the second. D1 was found in the layout runs and D2 in a sign-off run. All are
 fixed in the specification and in the design. The last column names the
 testbench runs (``+test=NAME``) or layout runs that check each fix. Every
 testbench run named there passes on the RTL.
@@ -92,7 +92,12 @@ testbench run named there passes on the RTL.
      - ``core_rst_n`` enters on the west edge at 50% of the period and must reach the header valid registers of pipe 3 and the reset pin of ``u_pipe3``, some 500 um east, in the same cycle, while the partition takes another 50% for its own reset paths. The partition's clock pin is also clocked one insertion delay early.
      - high
      - Fixed. ``core_rst_n`` is registered once on the west edge and every core register, the partitions included, is reset from the copy, which has a whole cycle to cross the die. The core acts on the reset one edge later, as the interface specification states. The partition and its budget are unchanged.
-     - tests ``core_reset``, ``axi_reset``; runs quinag_encap-r2 (before: placed -64.2 ps, -321.4 ps after global routing) and quinag_encap-r4
+     - tests ``core_reset``, ``axi_reset``; runs quinag_encap-r2 (before: placed -64.2 ps, -321.4 ps after global routing) and quinag_encap-r4 (placed -8.0 ps)
+   * - D2
+     - Gate simulation from a random start, after the fix of D1. Assertions that sample the retimed reset judge the first clock edge, when the retimed register still holds its random start value, and fail although the design is correct.
+     - low
+     - Fixed. The top's assertions are held off on the raw ``core_rst_n``, which the bench drives from time zero. The partition's write-slot assertion holds from the second edge that samples its reset pin high, using ``$past`` inside the assertion, so the partition's netlist is unchanged.
+     - gate simulation at both levels from three random starts and from all ones; run encap_pipe-r6 (before: 0 of 10 runs pass) and encap_pipe-r7
 
 The first review also checked cases that hold as specified: record wrap
 (granule 1022 with four granules and granule 1023 with one), slot writes

@@ -10,3 +10,8 @@ quinag_encap-r3,quinag_encap,route,,,,0,10030,,6a579ef with uncommitted flow edi
 encap_pipe-r4,encap_pipe,signoff,154.6,0.0,10.5,0,0,3868.6,6a579ef with uncommitted flow edits (SIGNOFF FAIL: gatesim structure record)
 encap_pipe-r5,encap_pipe,signoff,154.8,0.0,8.3,0,0,3868.2,923f5f9 (SIGNOFF PASS)
 quinag_encap-s1,quinag_encap,signoff,,,,,,,f066b76 (SIGNOFF OPEN: no routed top; synthesized netlist only)
+encap_pipe-r6,encap_pipe,signoff,154.8,0.0,8.3,0,0,3868.2,da3b3fa (rebuild of r5; SIGNOFF FAIL: gatesim on an assertion of the retimed reset)
+quinag_encap-r4,quinag_encap,place,-8.0,-8.0,-10.7,,,,da3b3fa (partition views of run encap_pipe-r6)
+quinag_encap-r4,quinag_encap,cts,-90.7,-3023.9,-84.2,,,,da3b3fa
+quinag_encap-r4,quinag_encap,global_route,-116.8,-5396.1,-49.8,0,,,da3b3fa (before repair; hold repair stopped after 20 minutes)
+encap_pipe-r7,encap_pipe,signoff,154.8,0.0,8.3,0,0,3868.2,b21c0d3 on the layout of r6 (SIGNOFF PASS)
