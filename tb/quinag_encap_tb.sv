@@ -1560,6 +1560,7 @@ module quinag_encap_tb;
     end
 
     run_lanes();
+    run_banks();
   endtask
 
   // Every lane picks every record byte position, every select bit takes both values, and the length
@@ -1602,6 +1603,29 @@ module quinag_encap_tb;
         for (int record_index = 0; record_index < 12; record_index++)
           plan(pipe, lookup_of(640 + 4 * record_index, (count + record_index + pipe) % 4));
     wait_headers_drained();
+  endtask
+
+  // every bank at every granule position
+  task automatic run_banks();
+    logic [63:0][5:0] selects;
+    logic [63:0] patterns [2];
+    for (int lane = 0; lane < 64; lane++) selects[lane] = 6'(lane % 32);
+    set_background(BACKGROUND_SLOTS);
+    load_profile(63, make_profile(selects, '1, 6'd63));
+
+    // Byte 0 of every granule reads as profile 63, so that any granule can start a record.
+    patterns[0] = 64'hFFFF_FFFF_FFFF_FFFF;
+    patterns[1] = 64'h0000_0000_0000_003F;
+    foreach (patterns[pattern]) begin
+      set_background(BACKGROUND_SLOTS);
+      for (int granule = 720; granule < 727; granule++) load_granule(granule, patterns[pattern]);
+      set_background(BACKGROUND_IDLE);
+      wait_broadcast_idle();
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        for (int count = 0; count < 4; count++)
+          for (int granule = 720; granule < 724; granule++) plan(pipe, lookup_of(granule, count));
+      wait_headers_drained();
+    end
   endtask
 
   task automatic run_back_to_back();
