@@ -15,3 +15,8 @@ quinag_encap-r4,quinag_encap,place,-8.0,-8.0,-10.7,,,,da3b3fa (partition views o
 quinag_encap-r4,quinag_encap,cts,-90.7,-3023.9,-84.2,,,,da3b3fa
 quinag_encap-r4,quinag_encap,global_route,-116.8,-5396.1,-49.8,0,,,da3b3fa (before repair; hold repair stopped after 20 minutes)
 encap_pipe-r7,encap_pipe,signoff,154.8,0.0,8.3,0,0,3868.2,b21c0d3 on the layout of r6 (SIGNOFF PASS)
+quinag_encap-r5,quinag_encap,cts,-12.8,-34.1,-1.7,,,,44e4464
+quinag_encap-r5,quinag_encap,global_route,-97.5,-3111.4,-54.2,0,,,44e4464 (no repair in the stage)
+quinag_encap-r5,quinag_encap,route,-152.2,-8904.6,-52.8,0,0,,44e4464 (routed wires before the ECO)
+quinag_encap-r5,quinag_encap,final,-19.4,-108.5,-321.4,0,0,3219.8,44e4464 (after the ECO; one SRAM feed moved 420 um)
+quinag_encap-r5,quinag_encap,signoff,-657.6,,-321.4,0,57597,3219.8,44e4464 (SIGNOFF FAIL: stale pending rows; shift setup from axi_rst_n)

@@ -53,3 +53,29 @@ model = ["models/fakeram7_256x32.v"]
 # counts with the power of the partition's own sign-off run on the same GDS.
 [power]
 mode = "func"
+macro_mw.fakeram7_64x256 = 0.18
+macro_mw.fakeram7_256x256 = 0.13
+macro_mw.fakeram7_256x32 = 0.19
+
+# The register port answers OKAY or SLVERR only, so bit 0 of each response is
+# always 0. Addresses are of 32-bit words, so their two low bits are not
+# decoded, and the protection type is ignored.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+         "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]",
+         "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "word addresses ignore bits 1:0, and the protection type is not used"
+
+# The partitions' scan inputs carry data only in shift mode, while scan_en
+# holds every scan flop on its functional input in func.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_pipe*.scan_in"]
+reason = "scan data, read only while scan_en is high in shift mode"

@@ -16,69 +16,92 @@ pipe ports.
 
 ![encap_pipe, routed (run encap_pipe-r5)](runs/encap_pipe/encap_pipe-r5-final.png)
 
-The routed partition (run encap_pipe-r5): the two profile macros on the west
-edge, the four record banks on the east edge and the crossbar between them.
+The routed partition (runs encap_pipe-r5 to r7, one layout): the two profile
+macros on the west edge, the four record banks on the east edge and the
+crossbar between them. The routed top is in
+runs/quinag_encap/quinag_encap-r5-final.png.
 
 The specification, the interface, the integration notes and the design review
 are in doc/. Run records are in runs/, with one line for each run in
 runs/runs.csv.
 
+## RTL freeze
+
+The RTL is frozen at commit b21c0d3. A later change of rtl/ needs a reason
+from a report, a review or a failing test, named in its commit. The outlines
+that the frozen RTL gives, as measured by `signoff` (runs encap_pipe-r7 and
+quinag_encap-r5):
+
+| Level | Die | Core | Utilization |
+|---|---|---|---|
+| `encap_pipe` | 110.592 x 176.040 um, 19,468.6 um2 | 110.592 x 173.880 um, 19,229.7 um2 | 46.5% at the floorplan, 51.2% routed |
+| `quinag_encap` | 582.336 x 264.600 um, 154,086.1 um2 | 580.176 x 262.440 um, 152,261.4 um2 | 57.6% of the top's own rows, routed |
+
 ## Targets and results
 
-The partition's figures come from run encap_pipe-r5, built from the files of
-commit 923f5f9 and signed off by `signoff run signoff/encap_pipe.toml --record`.
-The top's come from runs quinag_encap-r1 to r3 (runs/quinag_encap/) and the
-sign-off run quinag_encap-s1 on the top's synthesized netlist.
+The partition's figures come from run encap_pipe-r7, the sign-off of the
+layout of r5 and r6 with the RTL of commit b21c0d3
+(`signoff run signoff/encap_pipe.toml --record`). The top's come from run
+quinag_encap-r4 (placement) and run quinag_encap-r5 (routed, commit 44e4464,
+`signoff run signoff/quinag_encap.toml --record`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 record per cycle per pipe | 1.0 (lowest of the four pipes) | bench `workload` |
 | Latency | fixed, at most 10 cycles | 7 cycles, minimum and maximum | bench `workload` |
-| Partition setup, SS, 1.0 ns | slack 0 or more | +154.8 ps | encap_pipe-r5 |
-| Partition hold, FF | slack 0 or more | +8.3 ps | encap_pipe-r5 |
-| Partition cells | about 28,000 | 26,141 synthesized, 33,925 placed | encap_pipe-r5 |
-| Partition outline | about 1.6 high per 1 wide, 46% starting utilization | 110.592 x 176.040 um (19,469 um2), core 19,230 um2, 46.5% at the floorplan, 51.2% routed | encap_pipe-r5 |
-| Partition layers | M1 to M6 | signals on M2 to M6, power pins on M6, no DRC or router marker | encap_pipe-r5 |
-| Partition IR drop | 1.0% of the 2.5% | 0.40% (VDD), 0.35% (VSS) at 24.9 mW | encap_pipe-r5 |
-| SRAM power | 3 mW each | 3.00 to 3.03 mW | encap_pipe-r5 |
-| SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r5, quinag_encap-r2 |
-| Scan chains | at most 1,000 flops, one clock each | partition 547, 547, 547, 546; top 573 (x6), 567, 107 (`axi_clk`) | encap_pipe-r5, quinag_encap-r2 |
-| Top outline | about 2.2 wide per 1 high | 582.336 x 264.600 um (2.20) | quinag_encap-r2 |
-| Channels between sites | at most 12 um | 11.664 um | quinag_encap-r2 |
-| Monitor keep-out | no cells, no M1 to M7 wires | no cells, blockages on M1 to M7 | quinag_encap-r2 |
-| Top setup, SS, trial placement | within about 5% of the period | -43.1 ps on early partition views, -64.2 ps on the routed views | quinag_encap-r1, r2 |
-| Top setup and hold after global routing | slack 0 or more | -321.4 ps setup, -95.8 ps hold | quinag_encap-r2 |
-| Top routing | M1 to M7, no violation | 10,030 violations after the first pass, stopped | quinag_encap-r3 |
-| Top IR drop | 1.5% of the 2.5% | not measured | |
-| Flat timing, both levels | met at all four sites | not run on a routed top | |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r5, quinag_encap-s1 |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20, top 29 and 20 | encap_pipe-r5, quinag_encap-s1 |
-| Sign-off | SIGNOFF PASS at every level | partition PASS, top OPEN (no routed layout) | encap_pipe-r5, quinag_encap-s1 |
+| Partition setup, SS, 1.0 ns | slack 0 or more | +154.8 ps | encap_pipe-r7 |
+| Partition hold, FF | slack 0 or more | +8.3 ps | encap_pipe-r7 |
+| Partition cells | about 28,000 | 26,141 synthesized, 33,925 placed | encap_pipe-r7 |
+| Partition layers | M1 to M6 | signals on M2 to M6, power pins on M6, no DRC or router marker | encap_pipe-r7 |
+| Partition IR drop | 1.0% of the 2.5% | 0.40% at 24.8 mW | encap_pipe-r7 |
+| SRAM power | 3 mW each | partition 3.00 to 3.03 mW; top 2.82 to 2.88 mW from Liberty alone, the top's `macro_mw` set after the run | encap_pipe-r7, quinag_encap-r5 |
+| SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r7, quinag_encap-r5 |
+| Scan chains | at most 1,000 flops, one clock each | partition 547, 547, 547, 546; top 573 (x6), 568, 107 (`axi_clk`) | encap_pipe-r7, quinag_encap-r5 |
+| Scan shift on the final netlists | every chain | 4 partition chains and 24 top chains flushed | `make scan-shift`, quinag_encap-r5 |
+| Top outline | about 2.2 wide per 1 high | 582.336 x 264.600 um (2.20) | quinag_encap-r5 |
+| Channels between sites | at most 12 um | 11.66 um | quinag_encap-r5 |
+| Monitor keep-out | no cells, no M1 to M7 wires | no cells, blockages on M1 to M7 | quinag_encap-r5 |
+| Top setup, SS, placed | within about 5% of the period | -8.0 ps | quinag_encap-r4 |
+| Top setup, routed | slack 0 or more | func -19.4 ps at SS, shift -657.6 ps at SS | quinag_encap-r5 |
+| Top hold, routed | slack 0 or more | -321.4 ps at FF, all at one shadow SRAM | quinag_encap-r5 |
+| Top routing | M1 to M7, no violation | no router marker; 57,597 DRC markers | quinag_encap-r5 |
+| Top IR drop | 1.5% of the 2.5% | 0.98% at 117.0 mW | quinag_encap-r5 |
+| Flat timing, both levels | met at all four sites | not met: setup -31.1 ps at SS, hold -315.6 ps at FF | `make flat-timing`, quinag_encap-r5 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r7, quinag_encap-r5 |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20 with the bench of commit 93f473a (29 in r7); top 29 and 20 | encap_pipe-r7, quinag_encap-r5 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS, top FAIL | encap_pipe-r7, quinag_encap-r5 |
 
 ## Status
 
 The design is not signed off. The partition passes `signoff` whole (run
-encap_pipe-r5). The top has no routed layout yet. Its sign-off run ends
-SIGNOFF OPEN (run quinag_encap-s1), since every layout and timing check lacks a
-database, and flat timing across the levels has not been run. The open items
-stand in signoff/pending. The main ones are:
+encap_pipe-r7). The top has its first routed layout and GDS (run
+quinag_encap-r5). Its whole sign-off run ended SIGNOFF FAIL: sixteen checks
+failed only because rows of signoff/pending still described the unrouted top,
+and the real misses now stand there with their figures and causes. The main
+ones are:
 
-- The reset budgets of the two levels don't fit in one cycle. `core_rst_n`
-  enters on the west edge at 50% of the period and must reach the header valid
-  registers and the reset pin of `u_pipe3` some 500 um east, while the
-  partition keeps another 50% for itself (design review, D1).
-- Hold at the top: about 150 ps of skew inside `core_clk` at FF and 96 ps
-  between the two halves of the AXI handshake at FF (run quinag_encap-r2).
-- The top's sign-off needs a typical-corner Liberty view of the partition,
-  which the view stage does not write yet.
-- One record bank's clock is advanced by 36.6 ps at FF, short of the 45 ps
-  planned, though every macro input meets hold (run encap_pipe-r5).
-- The planned change of the fill rule has not been started, and RTL freeze
-  has not been declared.
+- Hold at the top: the ECO stage moved the clock feed of
+  `u_profile_shadow0.u_macro` to a tap 420 um away, and the macro's clock now
+  arrives 275 ps late. Its taps must be kept near the SRAM.
+- Setup at the top: the core tree is built from one root across the die, so
+  registers on the west edge are clocked about 200 ps later than those by the
+  sites, and the broadcast path to the pipe write-data registers misses by
+  19.4 ps. The same skew exceeds the 50 ps port register limit.
+- Shift mode: the AXI reset and scan output budgets assume the AXI period of
+  func mode and fail by up to 657.6 ps.
+- DRC at the top: V6 spacing in the grid's via arrays to the partitions' M6
+  pins, and M4 markers. The GDS of run r5 also merged the partition's via
+  cells with the top's; the GDS step now keeps them apart.
+- Flat timing across both levels fails for the same causes.
+- One partition record bank's clock is advanced by 36.6 ps at FF, short of
+  the 45 ps planned, though every macro input meets hold.
+- A mutant of a spare profile bit (bits 237:230, reserved for the planned
+  fill byte) survives at the top, since no output reads it until the planned
+  change.
+- The planned change of the fill rule has not been started.
 
-`.ci/run` passed from a fresh clone of commit 0e52948 with an empty HOME in
-8 min 8 s, three make jobs of three threads each (25 min 36 s one job at a
-time, on an earlier commit).
+`.ci/run` passed at commit da3b3fa with an empty HOME in 8 min 52 s, two make
+jobs of three threads each.
 
 ## Tools
 
