@@ -1,8 +1,9 @@
 # The ECO stage of the top. It is the partition's stage (flow/eco.tcl) but
-# for one step: the top's SRAM branches carry delay buffers between the feed
-# and the buffer beside the SRAM, so the feed that moves is found by walking
-# back from the SRAM. The partition keeps its own script unchanged, since a
-# change there would rebuild its signed-off layout.
+# for the SRAM clock move: the top's SRAM branches carry delay buffers between
+# the feed and the buffer beside the SRAM, so the feed that moves is found by
+# walking back from the SRAM, and only taps near the SRAM are taken. The
+# partition keeps its own script unchanged, since a change there would
+# rebuild its signed-off layout.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
 set ::clock_tree_built 1
@@ -65,6 +66,10 @@ dict for {name corners} [sram_clock_advance core_clk] {
   foreach tap $taps {
     lassign $tap net arrivals tap_x tap_y
     set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / [$block getDbUnitsPerMicron]}]
+
+    # The linear wire model holds only over short feeds. A tap 420 um away
+    # came out 365 ps later than modelled (run quinag_encap-r5).
+    if {$distance > 60.0 && $net ne $tap_net} continue
     set predicted [dict map {corner ps} $advance {
       expr {$ps + [dict get $old_arrivals $corner] - [dict get $arrivals $corner]
         - [dict get $wire_delay $corner] * ($distance - $old_distance)}
