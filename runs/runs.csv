@@ -20,3 +20,5 @@ quinag_encap-r5,quinag_encap,global_route,-97.5,-3111.4,-54.2,0,,,44e4464 (no re
 quinag_encap-r5,quinag_encap,route,-152.2,-8904.6,-52.8,0,0,,44e4464 (routed wires before the ECO)
 quinag_encap-r5,quinag_encap,final,-19.4,-108.5,-321.4,0,0,3219.8,44e4464 (after the ECO; one SRAM feed moved 420 um)
 quinag_encap-r5,quinag_encap,signoff,-657.6,,-321.4,0,57597,3219.8,44e4464 (SIGNOFF FAIL: stale pending rows; shift setup from axi_rst_n)
+quinag_encap-r6,quinag_encap,final,-15.0,-74.7,-1.3,0,0,,7275da5 (ECO again from the routed database of r5)
+quinag_encap-r6,quinag_encap,signoff,-657.5,,-27.5,0,43554,,7275da5 (SIGNOFF OPEN: drc slack clocks electrical sdc)

@@ -23,16 +23,16 @@ quinag_encap,bench_latency_min_cycles,7
 quinag_encap,bench_records_per_cycle,1
 quinag_encap,bench_workload_end_ns,6747
 quinag_encap,bench_workload_start_ns,4347
-quinag_encap,cell_area_um2,3219.8
+quinag_encap,cell_area_um2,3218.75
 quinag_encap,core_area_um2,152261
 quinag_encap,die_area_um2,154086
 quinag_encap,excepted_endpoints,48
 quinag_encap,exceptions,4
-quinag_encap,hold_slack_ns,-0.32141
+quinag_encap,hold_slack_ns,-0.027523
 quinag_encap,latency_spread_cycles,0
 quinag_encap,period_ns,1
-quinag_encap,power_mw,116.98
-quinag_encap,setup_slack_ns,-0.657586
+quinag_encap,power_mw,117.601
+quinag_encap,setup_slack_ns,-0.657541
 quinag_encap,synth_cells,11275
 quinag_encap,timed_endpoints,25350
-quinag_encap,wire_length_um,478523
+quinag_encap,wire_length_um,477962

@@ -19,7 +19,7 @@ pipe ports.
 The routed partition (runs encap_pipe-r5 to r7, one layout): the two profile
 macros on the west edge, the four record banks on the east edge and the
 crossbar between them. The routed top is in
-runs/quinag_encap/quinag_encap-r5-final.png.
+runs/quinag_encap/quinag_encap-r6-final.png.
 
 The specification, the interface, the integration notes and the design review
 are in doc/. Run records are in runs/, with one line for each run in
@@ -42,8 +42,9 @@ quinag_encap-r5):
 The partition's figures come from run encap_pipe-r7, the sign-off of the
 layout of r5 and r6 with the RTL of commit b21c0d3
 (`signoff run signoff/encap_pipe.toml --record`). The top's come from run
-quinag_encap-r4 (placement) and run quinag_encap-r5 (routed, commit 44e4464,
-`signoff run signoff/quinag_encap.toml --record`).
+quinag_encap-r4 (placement), run quinag_encap-r5 (routed, commit 44e4464) and
+run quinag_encap-r6 (its ECO again with SRAM feeds kept near their SRAM,
+commit 7275da5, `signoff run signoff/quinag_encap.toml --record`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -54,54 +55,53 @@ quinag_encap-r4 (placement) and run quinag_encap-r5 (routed, commit 44e4464,
 | Partition cells | about 28,000 | 26,141 synthesized, 33,925 placed | encap_pipe-r7 |
 | Partition layers | M1 to M6 | signals on M2 to M6, power pins on M6, no DRC or router marker | encap_pipe-r7 |
 | Partition IR drop | 1.0% of the 2.5% | 0.40% at 24.8 mW | encap_pipe-r7 |
-| SRAM power | 3 mW each | partition 3.00 to 3.03 mW; top 2.82 to 2.88 mW from Liberty alone, the top's `macro_mw` set after the run | encap_pipe-r7, quinag_encap-r5 |
+| SRAM power | 3 mW each | 3 mW each with `macro_mw` at both levels (partition 3.00 to 3.03 mW) | encap_pipe-r7, quinag_encap-r6 |
 | SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r7, quinag_encap-r5 |
 | Scan chains | at most 1,000 flops, one clock each | partition 547, 547, 547, 546; top 573 (x6), 568, 107 (`axi_clk`) | encap_pipe-r7, quinag_encap-r5 |
-| Scan shift on the final netlists | every chain | 4 partition chains and 24 top chains flushed | `make scan-shift`, quinag_encap-r5 |
+| Scan shift on the final netlists | every chain | 4 partition chains and 24 top chains flushed | `make scan-shift`, quinag_encap-r6 |
 | Top outline | about 2.2 wide per 1 high | 582.336 x 264.600 um (2.20) | quinag_encap-r5 |
 | Channels between sites | at most 12 um | 11.66 um | quinag_encap-r5 |
 | Monitor keep-out | no cells, no M1 to M7 wires | no cells, blockages on M1 to M7 | quinag_encap-r5 |
 | Top setup, SS, placed | within about 5% of the period | -8.0 ps | quinag_encap-r4 |
-| Top setup, routed | slack 0 or more | func -19.4 ps at SS, shift -657.6 ps at SS | quinag_encap-r5 |
-| Top hold, routed | slack 0 or more | -321.4 ps at FF, all at one shadow SRAM | quinag_encap-r5 |
-| Top routing | M1 to M7, no violation | no router marker; 57,597 DRC markers | quinag_encap-r5 |
-| Top IR drop | 1.5% of the 2.5% | 0.98% at 117.0 mW | quinag_encap-r5 |
-| Flat timing, both levels | met at all four sites | not met: setup -31.1 ps at SS, hold -315.6 ps at FF | `make flat-timing`, quinag_encap-r5 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r7, quinag_encap-r5 |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20 with the bench of commit 93f473a (29 in r7); top 29 and 20 | encap_pipe-r7, quinag_encap-r5 |
-| Sign-off | SIGNOFF PASS at every level | partition PASS, top FAIL | encap_pipe-r7, quinag_encap-r5 |
+| Top setup, routed | slack 0 or more | func -15.0 ps at SS, shift -657.5 ps at SS | quinag_encap-r6 |
+| Top hold, routed | slack 0 or more | -27.5 ps at FF on 98 endpoints (-321.4 ps in r5, at one shadow SRAM) | quinag_encap-r6 |
+| Top routing | M1 to M7, no violation | no router marker; 43,554 DRC markers, all V6 spacing | quinag_encap-r6 |
+| Top IR drop | 1.5% of the 2.5% | 1.05% at 117.6 mW | quinag_encap-r6 |
+| Flat timing, both levels | met at all four sites | not met: setup -26.7 ps at SS, hold -73.6 ps at SS and -54.1 ps at FF | `make flat-timing`, quinag_encap-r6 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r7, quinag_encap-r6 |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20 with the bench of commit 93f473a (29 in r7); top 29 and 20 | encap_pipe-r7, quinag_encap-r6 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS, top OPEN (FAIL in r5) | encap_pipe-r7, quinag_encap-r6 |
 
 ## Status
 
 The design is not signed off. The partition passes `signoff` whole (run
-encap_pipe-r7). The top has its first routed layout and GDS (run
-quinag_encap-r5). Its whole sign-off run ended SIGNOFF FAIL: sixteen checks
-failed only because rows of signoff/pending still described the unrouted top,
-and the real misses now stand there with their figures and causes. The main
-ones are:
+encap_pipe-r7). The top has a routed layout and GDS (runs quinag_encap-r5 and
+r6). The whole sign-off of r5 ended SIGNOFF FAIL, sixteen checks failing only
+on rows of signoff/pending that still described the unrouted top. Those rows
+are gone, and the misses of r6 stand there with their figures and causes
+(run r6: SIGNOFF OPEN, 24 checks passed). The main ones are:
 
-- Hold at the top: the ECO stage moved the clock feed of
-  `u_profile_shadow0.u_macro` to a tap 420 um away, and the macro's clock now
-  arrives 275 ps late. Its taps must be kept near the SRAM.
-- Setup at the top: the core tree is built from one root across the die, so
-  registers on the west edge are clocked about 200 ps later than those by the
-  sites, and the broadcast path to the pipe write-data registers misses by
-  19.4 ps. The same skew exceeds the 50 ps port register limit.
+- The core tree is built from one root across the die, so registers on the
+  west edge are clocked about 200 ps later than those by the sites. The
+  broadcast path to the pipe write-data registers misses setup by 15.0 ps,
+  port register skew is 100.9 ps against 50 ps, and flat timing misses hold
+  at the site boundaries by up to 73.6 ps.
 - Shift mode: the AXI reset and scan output budgets assume the AXI period of
-  func mode and fail by up to 657.6 ps.
-- DRC at the top: V6 spacing in the grid's via arrays to the partitions' M6
-  pins, and M4 markers. The GDS of run r5 also merged the partition's via
-  cells with the top's; the GDS step now keeps them apart.
-- Flat timing across both levels fails for the same causes.
-- One partition record bank's clock is advanced by 36.6 ps at FF, short of
-  the 45 ps planned, though every macro input meets hold.
+  func mode and fail by up to 657.5 ps. The func constraints also give the
+  scan inputs delays that no budget states.
+- DRC at the top: 43,119 V6 spacing markers in the grid's via arrays. The M6
+  to M7 connections need a wider cut pitch, which rebuilds the top from its
+  grid.
+- Three shared SRAMs and one partition record bank have their clocks outside
+  the planned advance (about 37 ps at FF against 45 ps), with hold met at
+  their inputs.
 - A mutant of a spare profile bit (bits 237:230, reserved for the planned
   fill byte) survives at the top, since no output reads it until the planned
   change.
 - The planned change of the fill rule has not been started.
 
-`.ci/run` passed at commit da3b3fa with an empty HOME in 8 min 52 s, two make
-jobs of three threads each.
+`.ci/run` passed at commit 7275da5 from a fresh clone with an empty HOME in
+13 min 27 s, two make jobs of three threads each beside other runs.
 
 ## Tools
 
