@@ -20,6 +20,13 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$tag -buf_list "BUFx4_ASAP7_75t
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/scan_order.tcl
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  lappend chains $chain
+}
+order_scan_chains $chains
+estimate_parasitics -placement
+
 # tap candidates
 proc tree_root {net} {
   while {1} {

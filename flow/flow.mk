@@ -61,6 +61,14 @@ export CORE_UTILIZATION ASPECT_RATIO PLACE_DENSITY SCAN_CHAINS SCAN_CHAIN_MAX
 
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
 OPENROAD_COMMON := $(FLOW_DIR)/load.tcl
+
+# scripts that a stage sources besides its own, hashed into its stamp
+STAGE_SOURCES_cts += $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/scan_order.tcl
+STAGE_SOURCES_eco += $(FLOW_DIR)/sram_clocks.tcl
+STAGE_SOURCES_final += $(FLOW_DIR)/sram_clocks.tcl
+
+# views of hardened blocks that a level reads, hashed into every stage
+BLOCK_VIEWS ?=
 SETTINGS = $(VT) | $(DONT_USE) | $(RTL_PARAMS) | $(CORE_UTILIZATION) $(ASPECT_RATIO) $(PLACE_DENSITY) \
 	| $(SCAN_CHAINS) $(SCAN_CHAIN_MAX) | $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) | $(HOLD_MARGIN) $(SETUP_MARGIN)
 
@@ -103,17 +111,17 @@ $(OUT_DIR)/synth.v: $(STAMPS)/synth
 
 # floorplan: outline and macros, pins, power grid, scan swap
 $(STAMPS)/floorplan: $(OUT_DIR)/synth.v FORCE
-	$(call stamp,$< $(FLOORPLAN_TCL) $(OPENROAD_COMMON) $(SDC_FILES))
+	$(call stamp,$< $(FLOORPLAN_TCL) $(OPENROAD_COMMON) $(SDC_FILES) $(BLOCK_VIEWS))
 $(OUT_DIR)/floorplan.odb: $(STAMPS)/floorplan
 	$(call openroad,$(FLOORPLAN_TCL),floorplan)
 
 $(STAMPS)/pins: $(OUT_DIR)/floorplan.odb FORCE
-	$(call stamp,$< $(PINS_TCL) $(OPENROAD_COMMON) $(SDC_FILES))
+	$(call stamp,$< $(PINS_TCL) $(OPENROAD_COMMON) $(SDC_FILES) $(BLOCK_VIEWS))
 $(OUT_DIR)/pins.odb: $(STAMPS)/pins
 	$(call openroad,$(PINS_TCL),pins)
 
 $(STAMPS)/pdn: $(OUT_DIR)/pins.odb FORCE
-	$(call stamp,$< $(PDN_TCL) $(OPENROAD_COMMON) $(SDC_FILES))
+	$(call stamp,$< $(PDN_TCL) $(OPENROAD_COMMON) $(SDC_FILES) $(BLOCK_VIEWS))
 $(OUT_DIR)/pdn.odb: $(STAMPS)/pdn
 	$(call openroad,$(PDN_TCL),pdn)
 
@@ -133,7 +141,7 @@ stage_input_final := eco
 define stage_rule
 STAGE_TCL_$(1) ?= $(FLOW_DIR)/$(1).tcl
 $(STAMPS)/$(1): $(OUT_DIR)/$(stage_input_$(1)).odb FORCE
-	$$(call stamp,$$< $$(sort $$(STAGE_TCL_$(1)) $(FLOW_DIR)/$(1).tcl) $(OPENROAD_COMMON) $(SDC_FILES))
+	$$(call stamp,$$< $$(sort $$(STAGE_TCL_$(1)) $(FLOW_DIR)/$(1).tcl) $$(STAGE_SOURCES_$(1)) $(OPENROAD_COMMON) $(SDC_FILES) $(BLOCK_VIEWS))
 $(OUT_DIR)/$(1).odb: $(STAMPS)/$(1)
 	$$(call openroad,$$(STAGE_TCL_$(1)),$(1))
 endef
@@ -151,13 +159,15 @@ LAYOUT_ARGS = -rd tech=$(LAYER_MAP) -rd "lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_L
 $(OUT_DIR)/place.png: $(OUT_DIR)/place.odb $(FLOW_DIR)/layout.py
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/layout.py -rd mode=image -rd def_file=$(OUT_DIR)/place.def -rd out=$@ $(LAYOUT_ARGS)
 
-$(OUT_DIR)/final.gds: $(OUT_DIR)/final.odb $(FLOW_DIR)/layout.py
+$(STAMPS)/gds: $(OUT_DIR)/final.odb FORCE
+	$(call stamp,$(OUT_DIR)/final.def $(FLOW_DIR)/layout.py $(CELL_GDS) $(MACRO_GDS))
+$(OUT_DIR)/final.gds: $(STAMPS)/gds
 	set -o pipefail; $(KLAYOUT) -zz -r $(FLOW_DIR)/layout.py -rd mode=gds -rd def_file=$(OUT_DIR)/final.def -rd out=$@ \
 		$(LAYOUT_ARGS) -rd "gds_files=$(CELL_GDS) $(MACRO_GDS)" 2>&1 | tee $(LOGS)/gds.log
 
 # views, one corner per session
 $(STAMPS)/views: $(OUT_DIR)/final.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/views.tcl $(OPENROAD_COMMON) $(SDC_FILES))
+	$(call stamp,$< $(FLOW_DIR)/views.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(BLOCK_VIEWS))
 $(OUT_DIR)/$(LEVEL).lef: $(STAMPS)/views
 	$(call openroad,$(FLOW_DIR)/views.tcl,views_slow,CORNERS=slow)
 	$(call openroad,$(FLOW_DIR)/views.tcl,views_fast,CORNERS=fast)

@@ -23,3 +23,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 46% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 19500

@@ -15,16 +15,17 @@ sdc = ["constraints/encap_pipe_func.sdc"]
 name = "shift"
 sdc = ["constraints/encap_pipe_shift.sdc"]
 
-# partition budgets, the same at all four sites
+# partition budgets, the same at all four sites; the minimum budgets cover
+# the skew that the top allows between levels
 [[timing.port]]
 name = ["ptr_*", "wr_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.30]
+input_ns = [-0.006, 0.30]
 
 [[timing.port]]
 name = ["hdr_*"]
 modes = ["func", "shift"]
-output_ns = [0.0, 0.30]
+output_ns = [-0.026, 0.30]
 load_ff = 10.0
 
 [[timing.port]]

@@ -74,3 +74,8 @@ max = 10
 figure = "latency_spread_cycles"
 value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max = 0
+
+# outline at RTL freeze: four sites, 12 um channels, the west region, 2.2 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 155600
