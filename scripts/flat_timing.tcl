@@ -60,11 +60,13 @@ foreach site $sites {
   }
 }
 
-# parasitics of each site and of the top
+# parasitics of the top, then of each site
+# The top SPEF must be read first. Each of its nets replaces the network already held for
+# that net, so a partition read before it loses the inner half of every net through a partition pin.
+read_spef $::env(TOP_SPEF)
 foreach site $linked {
   read_spef -path $site $::env(PIPE_SPEF)
 }
-read_spef $::env(TOP_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -72,35 +74,83 @@ set_propagated_clock [all_clocks]
 
 set report [open $report_file w]
 puts $report "$leaves leaf instances, [llength $sites] sites, mode $mode, corner $corner"
-# drivers that reach no load, such as unused inputs and clock tree dummy loads, have no wires to annotate
 report_parasitic_annotation -report_unannotated > $report_file.annotation
 set handle [open $report_file.annotation]
-set annotation [split [read $handle] "\n"]
+set annotation [split [string trimright [read $handle]] "\n"]
 close $handle
-set unannotated {}
-set partial 0
+
+# driver lists of the annotation report
+set section ""
+set counts {}
+set drivers {unannotated {} partial {}}
 foreach line $annotation {
-  set name [string trim $line]
-  if {[regexp {Found (\d+) partially unannotated drivers} $name -> partial]} break
-  if {$name eq "" || [string match "Found *" $name]} continue
-  if {[llength [get_pins -quiet $name]]} {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-  } elseif {[llength [get_ports -quiet $name]]} {
-    set net [get_nets -quiet $name]
-  } else {
-    lappend failures "parasitic annotation names an unknown driver $name"
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    dict set counts $section $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    dict set counts $section $count
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    dict lappend drivers $section $name
+  } elseif {$section ne "partial" || ![regexp {^  \S+$} $line]} {
+    lappend failures "unparsed parasitic annotation line: $line"
+  }
+}
+
+# Drivers without a load, such as unused inputs, spare SRAM outputs and clock tree dummy
+# loads, are left out by the extractor. A dangling input port still reads a finite slack,
+# so a driver counts as timed only when it has a load as well as a finite slack.
+set timed {unannotated {} partial {}}
+foreach section {unannotated partial} {
+  if {![dict exists $counts $section]} {
+    lappend failures "no $section driver count in the parasitic annotation report"
     continue
   }
-  if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend unannotated $name
+  if {[dict get $counts $section] != [llength [dict get $drivers $section]]} {
+    lappend failures "[dict get $counts $section] $section drivers counted, [llength [dict get $drivers $section]] listed"
+  }
+  foreach name [dict get $drivers $section] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] && [llength [get_ports -quiet $name]]} {
+      set pin [sta::get_port_pin [get_ports $name]]
+    }
+    if {[llength $pin] != 1} {
+      lappend failures "parasitic annotation names an unknown driver $name"
+      continue
+    }
+
+    set loads 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      if {[[$iterator next] is_load]} {
+        incr loads
+      }
+    }
+    $iterator finish
+    if {!$loads} continue
+
+    set slacks {}
+    foreach property {slack_max slack_min} {
+      if {[catch {get_property $pin $property} slack] || !($slack eq "INF" || [string is double -strict $slack])} {
+        lappend failures "no $property at driver $name: $slack"
+      }
+      lappend slacks $slack
+    }
+    if {$slacks ne {INF INF}} {
+      dict lappend timed $section $name
+    }
   }
 }
-if {![regexp {Found (\d+) unannotated drivers} [join $annotation] -> found]} {
-  lappend failures "no parasitic annotation summary"
-}
-puts $report "[llength $unannotated] loaded drivers without parasitics, $partial partially annotated"
+
+set unannotated [dict get $timed unannotated]
+set partial [dict get $timed partial]
+puts $report "[llength [dict get $drivers unannotated]] drivers without parasitics, [llength $unannotated] on timed paths"
+puts $report "[llength [dict get $drivers partial]] drivers partially annotated, [llength $partial] on timed paths"
 if {[llength $unannotated]} {
-  lappend failures "[llength $unannotated] loaded drivers without parasitics: [lrange $unannotated 0 4]"
+  lappend failures "[llength $unannotated] drivers without parasitics on timed paths: [lrange $unannotated 0 4]"
+}
+if {[llength $partial]} {
+  lappend failures "[llength $partial] drivers partially annotated on timed paths: [lrange $partial 0 4]"
 }
 
 proc worst {delay args} {

@@ -6,9 +6,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "tests" / "cases"))
+import flat_boundary  # noqa: E402
 import small_designs  # noqa: E402
 
 CASES = small_designs.write(tempfile.mkdtemp(prefix="small_designs_"))
+flat_boundary.write(CASES)
 SITES = "u_pipe0 u_pipe1 u_pipe2 u_pipe3"
 
 
@@ -33,6 +35,8 @@ def test_four_sites_met(tmp_path):
     for site in SITES.split():
         assert any(line.split()[:4] == [site, "setup", "func", "slow"] for line in lines)
         assert any(line.split()[:4] == [site, "hold", "func", "slow"] for line in lines)
+    assert "0 drivers without parasitics, 0 on timed paths" in lines
+    assert "0 drivers partially annotated, 0 on timed paths" in lines
     assert lines[-1] == "FLAT TIMING PASS"
 
 
@@ -64,5 +68,29 @@ def test_missing_site_fails(tmp_path):
 def test_net_without_parasitics_fails(tmp_path):
     status, lines = flat_timing(tmp_path, PIPE_SPEF=CASES / "flat_pipe_unannotated.spef")
     assert status == 1
-    assert ("FAIL  4 loaded drivers without parasitics: u_pipe0/invert/Y u_pipe1/invert/Y u_pipe2/invert/Y u_pipe3/invert/Y"
-            in lines)
+    assert "4 drivers without parasitics, 4 on timed paths" in lines
+    assert ("FAIL  4 drivers without parasitics on timed paths: u_pipe0/invert/Y u_pipe1/invert/Y u_pipe2/invert/Y "
+            "u_pipe3/invert/Y" in lines)
+
+
+def test_partition_port_without_parasitics_fails(tmp_path):
+    status, lines = flat_timing(tmp_path, PIPE_SPEF=CASES / "flat_pipe_port_unannotated.spef")
+    assert status == 1
+    assert "4 drivers partially annotated, 4 on timed paths" in lines
+    assert ("FAIL  4 drivers partially annotated on timed paths: pointer_flop0/QN pointer_flop1/QN pointer_flop2/QN "
+            "pointer_flop3/QN" in lines)
+    assert lines[-1] == "FLAT TIMING FAIL"
+
+
+def test_top_half_of_site_output_missing_fails(tmp_path):
+    status, lines = flat_timing(tmp_path, TOP_SPEF=CASES / "flat_top_boundary_unannotated.spef")
+    assert status == 1
+    assert "FAIL  1 drivers partially annotated on timed paths: u_pipe0/output_flop/QN" in lines
+
+
+def test_untimed_driver_without_parasitics_passes(tmp_path):
+    status, lines = flat_timing(tmp_path, TOP_SPEF=CASES / "flat_top_output_unannotated.spef",
+                                FLAT_SDC=CASES / "flat_no_output_delay.sdc")
+    assert status == 0, lines
+    assert "1 drivers without parasitics, 0 on timed paths" in lines
+    assert lines[-1] == "FLAT TIMING PASS"
