@@ -42,10 +42,10 @@ set_output_delay {*}$outside -max $half_period $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 
 # axi_clk ports
-# The period of the generated axi_clk reads 0 until the clocks are
-# propagated, so half its period is taken as one core_clk period.
+# The generated axi_clk reads a period of 0 until clocks are propagated, so
+# its half period is taken from core_clk and the mode's divider.
 set outside [at_mean_arrival axi_clk]
-set half_period [get_property [get_clocks core_clk] period]
+set half_period [expr {0.5 * $axi_divide * [get_property [get_clocks core_clk] period]}]
 
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready
   s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}]

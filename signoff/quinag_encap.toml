@@ -20,6 +20,14 @@ sdc = ["constraints/quinag_encap_func.sdc"]
 name = "shift"
 sdc = ["constraints/quinag_encap_shift.sdc"]
 
+# In func the scan ports keep half the period of their clock, and only their
+# hold is checked (specification, section Budgets).
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
