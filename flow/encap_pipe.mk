@@ -18,3 +18,6 @@ PLACE_DENSITY ?= 0.62
 SCAN_CHAINS ?= 4
 SCAN_CHAIN_MAX ?= 1000
 MAX_ROUTING_LAYER ?= M6
+
+# pictures of the routed level
+PICTURE_WIDTH := 600

@@ -165,6 +165,12 @@ $(OUT_DIR)/final.gds: $(STAMPS)/gds
 	set -o pipefail; $(KLAYOUT) -zz -r $(FLOW_DIR)/layout.py -rd mode=gds -rd def_file=$(OUT_DIR)/final.def -rd out=$@ \
 		$(LAYOUT_ARGS) -rd "gds_files=$(CELL_GDS) $(MACRO_GDS)" 2>&1 | tee $(LOGS)/gds.log
 
+# picture of the routed level, framed to its die
+PICTURE_WIDTH ?= 1000
+final: $(OUT_DIR)/final.png
+$(OUT_DIR)/final.png: $(OUT_DIR)/final.gds $(FLOW_DIR)/picture.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/picture.py -rd def_file=$(OUT_DIR)/final.def -rd out=$@ -rd width=$(PICTURE_WIDTH) $(LAYOUT_ARGS)
+
 # views, one corner per session
 $(STAMPS)/views: $(OUT_DIR)/final.odb FORCE
 	$(call stamp,$< $(FLOW_DIR)/views.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(BLOCK_VIEWS))

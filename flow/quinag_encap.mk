@@ -13,6 +13,7 @@ MACRO_LEFS += $(PIPE_VIEWS)/encap_pipe.lef
 MACRO_LIBS_SLOW += $(PIPE_VIEWS)/encap_pipe_slow.lib
 MACRO_LIBS_FAST += $(PIPE_VIEWS)/encap_pipe_fast.lib
 MACRO_GDS += $(PIPE_VIEWS)/final.gds
+BLOCK_VIEWS := $(PIPE_VIEWS)/encap_pipe.lef $(PIPE_VIEWS)/encap_pipe_slow.lib $(PIPE_VIEWS)/encap_pipe_fast.lib
 BLACKBOX_MODULES := encap_pipe
 export BLACKBOX_MODULES
 
@@ -24,6 +25,7 @@ PDN_TCL := flow/quinag_encap/pdn.tcl
 STAGE_TCL_global_place := flow/quinag_encap/global_place.tcl
 STAGE_TCL_scan_stitch := flow/quinag_encap/scan_stitch.tcl
 STAGE_TCL_cts := flow/quinag_encap/cts.tcl
+STAGE_SOURCES_cts += flow/quinag_encap/clock_structure.tcl
 STAGE_TCL_global_route := flow/quinag_encap/global_route.tcl
 STAGE_TCL_eco := flow/quinag_encap/eco.tcl
 PLACE_CHECK_TCL := flow/quinag_encap/checks.tcl
@@ -44,3 +46,6 @@ BUMPS_TOML := signoff/quinag_encap_bumps.toml
 final: $(BUMPS_TOML)
 $(BUMPS_TOML): $(OUT_DIR)/pdn.odb flow/quinag_encap/bumps.py
 	$(OPENROAD) -python -exit flow/quinag_encap/bumps.py $< $@
+
+# pictures of the routed level
+PICTURE_WIDTH := 2000

@@ -7,9 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set tag $::env(PRIMARY_TAG)
 
 # The shared fakerams come off the tree while it is built and are hung back
-# on it ahead of the registers further down. The partitions stay on it: the
-# builder takes each one's insertion delay from its Liberty view and balances
-# its clock pin with the registers.
+# on it ahead of the registers further down.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
@@ -18,8 +16,9 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$tag -buf_list "BUFx4_ASAP7_75t_$tag BUFx8_ASAP7_75t_$tag" \
-  -sink_clustering_enable -repair_clock_nets
+source $::env(FLOW_DIR)/quinag_encap/clock_structure.tcl
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_$tag \
+  -buf_list "BUFx4_ASAP7_75t_$tag BUFx8_ASAP7_75t_$tag" -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -49,187 +48,7 @@ proc register_mean {clock corner {pattern *}} {
   return [sta::time_sta_ui [expr {$sum / $count}]]
 }
 
-proc microns {value} {
-  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-# Delay buffers go in one at a time ahead of a pin until its clock arrives
-# no earlier than the target, or the count runs out.
-proc delay_until {iterm measured target limit prefix} {
-  global delay_count
-  set buffer BUFx2_ASAP7_75t_$::env(PRIMARY_TAG)
-  set inst [$iterm getInst]
-  set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-  lassign [$inst getLocation] x y
-  set added 0
-  set start [pin_arrival $measured slow]
-  set arrival $start
-  while {$arrival < $target && $added < $limit} {
-    # after the first buffer, the rest of the way goes in one batch
-    set batch 1
-    if {$added && $arrival - $start > 1.0} {
-      set batch [expr {max(1, min($limit - $added, int(0.8 * ($target - $arrival) / (($arrival - $start) / $added))))}]
-    }
-    for {set count 0} {$count < $batch} {incr count} {
-      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin_name] -location [list [microns $x] [microns $y]] \
-        -buffer_name ${prefix}_[incr delay_count] -net_name ${prefix}_net_$delay_count
-      # The tool appends a number to the net name that it is given. Net and
-    # instance names stay apart, since a netlist reader refuses a cell that
-    # shares its name with a wire.
-      [[$inst findITerm [[$iterm getMTerm] getName]] getNet] setSigType CLOCK
-      incr added
-    }
-    # Buffers stacked on one spot have no wire between them. Legalized, each
-    # drives about 2 um, and a chain of fifty came out 75 ps slower at SS
-    # (run quinag_encap-r5), so the chain is measured where it will stay.
-    detailed_placement
-    estimate_parasitics -placement
-    set arrival [pin_arrival $measured slow]
-  }
-  return $added
-}
-set delay_count 0
-
-# The AXI tree has about a hundred sinks and comes out far shorter than the
-# core tree. Delay buffers go in at its root until the AXI half of the
-# handshake is clocked with the core half at SS. A chain of delay buffers
-# shrinks more from SS to FF than the wire-heavy core tree does, so more
-# buffers then go in until the two halves stand equally far apart at both
-# corners, AXI late at SS and early at FF. Hold repair takes up the rest.
-set core_half [register_mean core_clk slow u_request_port.*]
-set root [lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0]
-set root_pin [[$root getInst] getName]/[[$root getMTerm] getName]
-puts "axi_clk tree root $root_pin"
-set axi_slow [register_mean axi_clk slow u_axi_port.*]
-set axi_fast [register_mean axi_clk fast u_axi_port.*]
-set added [delay_until $root $root_pin [expr {[pin_arrival $root_pin slow] + $core_half - $axi_slow - 10.0}] 60 axi_clk_delay]
-set scale [expr {([register_mean axi_clk fast u_axi_port.*] - $axi_fast) / ([register_mean axi_clk slow u_axi_port.*] - $axi_slow)}]
-set apart [expr {[register_mean core_clk fast u_request_port.*] - [register_mean axi_clk fast u_axi_port.*] \
-  - ([register_mean axi_clk slow u_axi_port.*] - $core_half)}]
-if {$apart > 0} {
-  set more [expr {$apart / (1.0 + $scale)}]
-  incr added [delay_until $root $root_pin [expr {[pin_arrival $root_pin slow] + $more}] 30 axi_clk_delay]
-}
-foreach corner {slow fast} {
-  puts [format "axi_clk root delayed by %d buffers: handshake at %.1f ps (axi half) and %.1f ps (core half) at %s" \
-    $added [register_mean axi_clk $corner u_axi_port.*] [register_mean core_clk $corner u_request_port.*] $corner]
-}
-
-# Each shared fakeram is clocked about 90 ps ahead of the register mean at SS
-# (45 ps or more at FF), which covers most of its 50 ps hold time on every
-# input. Its branch starts at an ungated tree buffer that arrives early
-# enough, runs through a feed buffer to a buffer beside the macro, and takes
-# delay buffers until it arrives on time.
-proc tree_root {net} {
-  while {1} {
-    if {[llength [$net getBTerms]]} { return [$net getName] }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-set advance 90.0
-set mean [register_mean core_clk slow]
-set target [expr {$mean - $advance}]
-set fast_mean [register_mean core_clk fast]
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst getFirstOutput] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [tree_root $net] ne "core_clk"} continue
-  lassign [$inst getLocation] x y
-  lappend taps [list $net [pin_arrival [$inst getName]/Y slow] $x $y]
-}
-
-# The tap for a branch of a given delay arrives that much ahead of the target
-# and lies near the macro, since a long wire keeps little advance at FF.
-proc pick_tap {x y branch} {
-  global taps target
-  set best ""
-  set best_cost 1e30
-  foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
-    set spare [expr {$target - $branch - $arrival}]
-    if {$spare < 0} continue
-    set cost [expr {$spare + 0.4 * [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]}]
-    if {$cost < $best_cost} {
-      set best $tap
-      set best_cost $cost
-    }
-  }
-  if {$best eq ""} {
-    error "no clock tap arrives $branch ps ahead of the SRAM target"
-  }
-  return $best
-}
-
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_$tag]
-set index 0
-dict for {name root} $sram_clocks {
-  set inst [$block findInst $name]
-  lassign [[$inst findITerm clk] getAvgXY] found x y
-  lassign [pick_tap $x $y 60.0] tap_net arrival tap_x tap_y
-
-  set feed_net [odb::dbNet_create $block sram_clock_feed_net_$index]
-  $feed_net setSigType CLOCK
-  set feed [odb::dbInst_create $block $sram_buffer sram_clock_feed_$index]
-  $feed setLocation $tap_x $tap_y
-  $feed setPlacementStatus PLACED
-  [$feed findITerm A] connect $tap_net
-  [$feed findITerm Y] connect $feed_net
-
-  set net [odb::dbNet_create $block sram_clock_net_$index]
-  $net setSigType CLOCK
-  set driver [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
-  $driver setLocation [expr {int($x)}] [expr {int($y)}]
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect $feed_net
-  [$driver findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  estimate_parasitics -placement
-
-  # An early branch takes delay buffers, a late one moves its feed to an
-  # earlier tap with the branch delay just measured. Delay buffers scale
-  # less with the corner than the tree does, so a branch that keeps too
-  # little advance at FF aims earlier at SS, up to 105 ps ahead.
-  set sram_target $target
-  set earliest [expr {$mean - 105.0}]
-  set latest [expr {$mean - 75.0}]
-  for {set pass 1} {$pass <= 10} {incr pass} {
-    set arrival [pin_arrival $name/clk slow]
-    set fast_advance [expr {$fast_mean - [pin_arrival $name/clk fast]}]
-    if {$fast_advance < 48.0} {
-      set sram_target [expr {max($earliest, min($sram_target, $arrival - (48.0 - $fast_advance) / 0.6))}]
-    }
-    if {$arrival < max($sram_target - 10, $earliest)} {
-      delay_until [$driver findITerm A] $name/clk [expr {max($sram_target - 5, $earliest)}] 20 sram_clock_delay
-      continue
-    }
-    if {$arrival <= min($sram_target + 10, $latest) && $fast_advance >= 47.0} break
-
-    # a branch short of advance at FF starts 30 ps earlier and takes more delay buffers
-    set branch [expr {$arrival - [pin_arrival sram_clock_feed_$index/A slow]}]
-    if {$fast_advance < 47.0} {
-      set branch [expr {$branch + 30.0}]
-    }
-    set target $sram_target
-    lassign [pick_tap $x $y $branch] tap_net tap_arrival tap_x tap_y
-    set target [expr {$mean - $advance}]
-    [$feed findITerm A] disconnect
-    [$feed findITerm A] connect $tap_net
-    $feed setLocation $tap_x $tap_y
-    estimate_parasitics -placement
-  }
-  puts [format "%s clock from %s, %.1f ps against a target of %.1f ps" \
-    $name [[[$feed findITerm A] getNet] getName] [pin_arrival $name/clk slow] $sram_target]
-  incr index
-}
-
-# clock balance at both corners
+# partition insertion delay from its timing view
 proc view_insertion {corner} {
   set upper [string toupper $corner]
   foreach lib $::env(MACRO_LIBS_$upper) {
@@ -245,6 +64,268 @@ proc view_insertion {corner} {
   error "no encap_pipe view for the $corner corner"
 }
 
+# register clock pins below a tap, through the tree's buffers and gates
+proc tap_registers {tap} {
+  set pins {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        # the builder's dummy loads drive nothing
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+proc group_mean {pins corner} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach name $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    dict for {clock corners} $arrivals {
+      set sum [expr {$sum + [sta::time_sta_ui [dict get $corners $corner]]}]
+    }
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# the sites' registers at each corner: clock pin plus the partition's own insertion
+proc site_target {corner} {
+  set sum 0.0
+  foreach index {0 1 2 3} {
+    set sum [expr {$sum + [pin_arrival u_pipe$index/core_clk $corner] + [view_insertion $corner]}]
+  }
+  return [expr {$sum / 4}]
+}
+
+# Each register group takes delay buffers in front of its tap until its mean
+# arrival matches the sites' at SS and FF alike, as near as a whole number of
+# buffers allows. A buffer's delay is measured on a first, short pad, since
+# the legalized chain has wire between its stages.
+set group_pins {}
+dict for {group tap} $group_taps {
+  dict set group_pins $group [tap_registers $tap]
+}
+proc add_pad {tap count} {
+  global pad_cell pad_count
+  lassign [$tap getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    incr pad_count
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$tap getName]/A] \
+      -location [list [microns $x] [microns $y]] -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
+    [[$tap findITerm A] getNet] setSigType CLOCK
+  }
+}
+set pad_count 0
+
+proc group_error {group} {
+  global group_pins
+  set errors {}
+  foreach corner {slow fast} {
+    dict set errors $corner [expr {[site_target $corner] - [group_mean [dict get $group_pins $group] $corner]}]
+  }
+  return $errors
+}
+
+# The sites come out a few ps apart, and the south strip's gated groups
+# later than the sites. Each site first takes delay buffers in front of its
+# pin buffer up to the latest of them all, so that every group can then be
+# brought up to the sites.
+proc site_arrivals {corner} {
+  lmap index {0 1 2 3} {expr {[pin_arrival u_pipe$index/core_clk $corner] + [view_insertion $corner]}}
+}
+set latest {}
+foreach corner {slow fast} {
+  set values [site_arrivals $corner]
+  dict for {group tap} $group_taps {
+    lappend values [group_mean [dict get $group_pins $group] $corner]
+  }
+  dict set latest $corner [tcl::mathfunc::max {*}$values]
+}
+set pad_delay {slow 18.0 fast 10.0}
+foreach index {0 1 2 3} slow [site_arrivals slow] fast [site_arrivals fast] {
+  set best 0
+  set best_error 1e30
+  for {set count 0} {$count <= 20} {incr count} {
+    set worst [expr {max(abs([dict get $latest slow] - $slow - $count * [dict get $pad_delay slow]), \
+      abs([dict get $latest fast] - $fast - $count * [dict get $pad_delay fast]))}]
+    if {$worst < $best_error} {
+      set best $count
+      set best_error $worst
+    }
+  }
+  puts "u_pipe$index: $best delay buffers"
+  add_pad [$block findInst u_pipe${index}_clock_buffer] $best
+}
+detailed_placement
+estimate_parasitics -placement
+
+set first_pad {}
+dict for {group tap} $group_taps {
+  set deficit [dict get [group_error $group] slow]
+  set count [expr {max(0, int(0.6 * $deficit / 16.0))}]
+  dict set first_pad $group [list $count [group_error $group]]
+  add_pad $tap $count
+}
+detailed_placement
+estimate_parasitics -placement
+
+dict for {group tap} $group_taps {
+  lassign [dict get $first_pad $group] count before
+  set after [group_error $group]
+  set step {slow 16.0 fast 9.0}
+  if {$count >= 2} {
+    set step [dict map {corner value} $after {expr {max(2.0, ([dict get $before $corner] - $value) / $count)}}]
+  }
+  set best 0
+  set best_error 1e30
+  for {set more 0} {$more <= 80} {incr more} {
+    set worst [expr {max(abs([dict get $after slow] - $more * [dict get $step slow]), \
+      abs([dict get $after fast] - $more * [dict get $step fast]))}]
+    if {$worst < $best_error} {
+      set best $more
+      set best_error $worst
+    }
+  }
+  puts [format "%s: %d delay buffers, then %d more (%.1f and %.1f ps each at SS and FF)" \
+    $group $count $best [dict get $step slow] [dict get $step fast]]
+  add_pad $tap $best
+}
+detailed_placement
+estimate_parasitics -placement
+
+proc report_groups {file} {
+  global group_taps group_pins
+  set report [open $file w]
+  foreach corner {slow fast} {
+    puts $report [format "%s sites %.1f ps (pins plus insertion %.1f ps)" $corner [site_target $corner] [view_insertion $corner]]
+    foreach index {0 1 2 3} {
+      puts $report [format "%s u_pipe%d %.1f ps" $corner $index [expr {[pin_arrival u_pipe$index/core_clk $corner] + [view_insertion $corner]}]]
+    }
+    dict for {group tap} $group_taps {
+      set mean [group_mean [dict get $group_pins $group] $corner]
+      puts $report [format "%s %s %d registers %.1f ps, %+.1f ps against the sites" $corner $group \
+        [llength [dict get $group_pins $group]] $mean [expr {$mean - [site_target $corner]}]]
+    }
+  }
+  close $report
+  puts [exec cat $file]
+}
+report_groups $::env(OUT_DIR)/reports/cts_groups_tree.rpt
+
+# Placement repair buffered some flop outputs, and a chain's next scan input
+# may sit behind such a buffer. Each scan input goes back onto the flop output
+# itself before the chains are reordered.
+proc scan_input_behind {net depth} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+      return $iterm
+    }
+  }
+  if {$depth == 0} { return "" }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set found [scan_input_behind [[$inst getFirstOutput] getNet] [expr {$depth - 1}]]
+    if {$found ne ""} { return $found }
+  }
+  return ""
+}
+foreach chain {16 17 18 19 20 21 22 23} {
+  set net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+  while {1} {
+    set scan_input [scan_input_behind $net 3]
+    if {$scan_input eq ""} break
+    if {[$scan_input getNet] ne $net} {
+      $scan_input disconnect
+      $scan_input connect $net
+    }
+    set net [[[$scan_input getInst] findITerm QN] getNet]
+  }
+  set output [[$block findInst scan_out_buffer_$chain] findITerm A]
+  if {[$output getNet] ne $net} {
+    $output disconnect
+    $output connect $net
+  }
+}
+
+source $::env(FLOW_DIR)/scan_order.tcl
+order_scan_chains {16 17 18 19 20 21 22 23}
+
+# reordered chains bring new long nets
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+
+# Each shared fakeram is clocked about 90 ps ahead of the register mean at SS
+# (45 ps or more at FF), which covers most of its 50 ps hold time on every
+# input. Its branch runs from the core root down the west edge to a buffer
+# beside the macro and takes delay buffers until it arrives on time. Those
+# scale more from SS to FF than the sites do, so the advance at FF comes out
+# above half the advance at SS.
+set mean {slow 0.0 fast 0.0}
+set mean [dict map {corner value} $mean {register_mean core_clk $corner}]
+set index 0
+dict for {name root} $sram_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set net [clock_line sram_clock_line$index $tap_master [list $root_x $root_y] [list [microns $x] [microns $y]] $root_net]
+  set feed [$block findInst sram_clock_line${index}_1]
+  $feed rename sram_clock_feed_$index
+  set driver_net [clock_net sram_clock_net_$index]
+  set driver [clock_buffer sram_clock_buffer_$index $tap_master [expr {[microns $x] + 3.0}] [microns $y] $net $driver_net]
+  $pin connect $driver_net
+  detailed_placement
+  estimate_parasitics -placement
+
+  # a first pad of 70% of the estimate measures the delay buffers' step
+  set advance [dict map {corner value} $mean {expr {$value - [pin_arrival $name/clk $corner]}}]
+  set first [expr {max(0, int(0.7 * ([dict get $advance slow] - 90.0) / [dict get $pad_delay slow]))}]
+  add_pad $driver $first
+  detailed_placement
+  estimate_parasitics -placement
+  set measured [dict map {corner value} $mean {expr {$value - [pin_arrival $name/clk $corner]}}]
+  set step $pad_delay
+  if {$first >= 2} {
+    set step [dict map {corner value} $advance {expr {max(2.0, ($value - [dict get $measured $corner]) / $first)}}]
+  }
+  set best 0
+  set best_error [expr {abs([dict get $measured slow] - 90.0)}]
+  for {set count 1} {$count <= 40} {incr count} {
+    if {[dict get $measured fast] - $count * [dict get $step fast] < 47.0} break
+    set slow_error [expr {abs([dict get $measured slow] - $count * [dict get $step slow] - 90.0)}]
+    if {$slow_error < $best_error} {
+      set best $count
+      set best_error $slow_error
+    }
+  }
+  add_pad $driver $best
+  detailed_placement
+  estimate_parasitics -placement
+  set best [expr {$first + $best}]
+  puts [format "%s clock from the core root, %d delay buffers, advance %.1f ps at SS and %.1f ps at FF" $name $best \
+    [expr {[dict get $mean slow] - [pin_arrival $name/clk slow]}] [expr {[dict get $mean fast] - [pin_arrival $name/clk fast]}]]
+  incr index
+}
+
+# clock balance at both corners
 proc report_balance {file} {
   set report [open $file w]
   foreach corner {slow fast} {
@@ -287,22 +368,7 @@ check_sram_clocks $::env(OUT_DIR)/reports/cts_sram_clocks_tree.rpt
 set ::clock_tree_built 1
 read_constraints
 
-# Extra hold margin on every path (50 ps tried) met 6,556 endpoints and ran
-# out of buffers, because nearly every short path on this top keeps under
-# 50 ps. Global routing then took hold from two groups only (run
-# quinag_encap-r4): up to 30 ps at FF from the header outputs, whose budget
-# counts from a register that the routed tree clocks later than the header
-# registers, and up to 60 ps at SS from the core-to-AXI crossings, since the
-# delay chain at the axi_clk root comes out slower on routed wires. Those two
-# groups get that margin here, where the repair runs at placement speed; a
-# repair on global-route wires did not finish a pass on 3,389 endpoints in
-# 20 minutes. The budgets are then read again.
-set_clock_uncertainty -hold [expr {8 + 60}] -from [get_clocks core_clk] -to [get_clocks axi_clk]
-set_clock_uncertainty -hold [expr {8 + 30}] -from [get_clocks axi_clk] -to [get_clocks core_clk]
-set_output_delay {*}[at_mean_arrival core_clk] -min -30 [get_ports hdr*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-read_constraints
-set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -310,6 +376,7 @@ estimate_parasitics -placement
 
 check_supplies
 report_balance $::env(OUT_DIR)/reports/cts_balance.rpt
+report_groups $::env(OUT_DIR)/reports/cts_groups.rpt
 check_sram_clocks $::env(OUT_DIR)/reports/cts_sram_clocks.rpt
 report_clock_skew
 report_stage cts

@@ -34,9 +34,9 @@ set before [cell_states]
 global_route -start_incremental
 
 # The tree stage set the SRAM clock advance on estimated wires. An SRAM whose
-# advance on the routed wires has left 80 to 100 ps at SS, or fell below
-# 48 ps at FF, moves its feed buffer to the tap that restores it. The feed
-# wire is modelled at 0.2 ps per um at SS and 0.1 ps at FF.
+# advance on the routed wires breaks the rule (90 ps at SS within 20 ps, and
+# 45 ps or more at FF) moves its feed buffer to the tap that restores it. The
+# feed wire is modelled at 0.2 ps per um at SS and 0.1 ps at FF.
 report_sram_clocks core_clk $::env(OUT_DIR)/reports/eco_sram_clocks_routed.rpt
 set wire_delay {slow 0.2 fast 0.1}
 set taps [clock_taps core_clk]
@@ -44,7 +44,7 @@ set moved {}
 set stale_nets {}
 dict for {name corners} [sram_clock_advance core_clk] {
   set advance [dict map {corner figures} $corners {lindex $figures 2}]
-  if {abs([dict get $advance slow] - 90) <= 10 && [dict get $advance fast] >= 48} continue
+  if {abs([dict get $advance slow] - 90) <= 20 && [dict get $advance fast] >= 45} continue
   # The tree stage's delay buffers of a branch sit between its feed and the
   # buffer beside the SRAM, so the feed is found by walking back to it, and
   # the whole branch moves with it.

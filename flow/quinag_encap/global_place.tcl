@@ -14,12 +14,241 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name [$bterm getName]_buffer
 }
 
+# Port buffers and port registers are placed at their pins and held FIRM
+# through global placement, so that every port path is the same short wire at
+# all four sites.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+# row pieces, and the sites that taps and end caps already hold
+set row_pieces {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_pieces [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      set taken($y,[expr {$x / $site_width}]) 1
+    }
+  }
+}
+
+# nearest free run of sites to x in the row at y
+proc place_fixed {inst x y} {
+  global row_pieces taken site_width
+  set width [expr {[[$inst getMaster] getWidth] / $site_width}]
+  set target [expr {round(double($x) / $site_width)}]
+  for {set step 0} {$step < 400} {incr step} {
+    foreach start [list [expr {$target + $step}] [expr {$target - $step}]] {
+      set piece ""
+      foreach candidate [dict get $row_pieces $y] {
+        lassign $candidate low high
+        if {$start * $site_width >= $low && ($start + $width) * $site_width <= $high} {
+          set piece $candidate
+        }
+      }
+      if {$piece eq ""} continue
+      set free 1
+      for {set index $start} {$index < $start + $width} {incr index} {
+        if {[info exists taken($y,$index)]} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      for {set index $start} {$index < $start + $width} {incr index} {
+        set taken($y,$index) 1
+      }
+      $inst setOrient [lindex $piece 2]
+      $inst setLocation [expr {$start * $site_width}] $y
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "no free site for [$inst getName] within 400 sites of ($x, $y)"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return "" }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} { return "" }
+    set iterm [lindex $loads 0]
+  } else {
+    set iterm [driver_of $net]
+    if {$iterm eq ""} { return "" }
+  }
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+  return $inst
+}
+
+# true if the net reaches a partition pin of the given kind, directly or
+# through one cell (an inverter, or the reset gate of a valid bit)
+proc near_partition {net partition kind} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $partition} {
+      if {[string match ${kind}_* [[$iterm getMTerm] getName]]} { return 1 }
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} continue
+    foreach other [$inst getITerms] {
+      if {$other eq $iterm || !([$other isInputSignal] || [$other isOutputSignal]) || [$other getNet] eq "NULL"} continue
+      foreach far [[$other getNet] getITerms] {
+        if {[$far getInst] eq $partition && [string match ${kind}_* [[$far getMTerm] getName]]} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+# Pointer ports reach their register through the port buffer and, for valid
+# and slot, the reset gate. The register is the flop that drives a ptr_* pin
+# of the partition, since valid and slot also feed the site's own flops.
+proc pointer_path {buffer partition} {
+  set paths [list [list $buffer]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set longer {}
+    foreach path $paths {
+      foreach output [[lindex $path end] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isInputSignal]} continue
+          set inst [$load getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} continue
+          if {![$master isSequential]} {
+            lappend longer [concat $path [list $inst]]
+          } elseif {[[$load getMTerm] getName] eq "D" && [near_partition [[$inst findITerm QN] getNet] $partition ptr]} {
+            return [lrange [concat $path [list $inst]] 1 end]
+          }
+        }
+      }
+    }
+    set paths $longer
+  }
+  error "no pointer register found behind [$buffer getName]"
+}
+
+# header register behind the port buffer and the inverter of its QN
+proc header_path {buffer partition} {
+  set path {}
+  set inst $buffer
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    lappend path $inst
+    if {[[$inst getMaster] isSequential]} {
+      if {![near_partition [[$inst findITerm D] getNet] $partition hdr]} break
+      return $path
+    }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+  }
+  error "no header register found behind [$buffer getName]"
+}
+
+# Each pipe's port buffers take the rows next to the edge and its registers
+# the rows behind them. Bit i goes to row i modulo the row count, centered on
+# its pin, and the row counts keep both bands at the placement density.
+proc place_band {ports edge} {
+  global core row_height
+  set bits [lsort -integer -index 0 $ports]
+  set span [expr {double([lindex $bits end 0] - [lindex $bits 0 0])}]
+  set buffer_width 0
+  set register_width 0
+  foreach bit $bits {
+    lassign $bit x buffer path
+    incr buffer_width [[$buffer getMaster] getWidth]
+    foreach inst $path { incr register_width [[$inst getMaster] getWidth] }
+  }
+  set buffer_rows [expr {int(ceil($buffer_width / ($span * $::env(PLACE_DENSITY))))}]
+  set register_rows [expr {int(ceil($register_width / ($span * $::env(PLACE_DENSITY))))}]
+
+  set index 0
+  foreach bit $bits {
+    lassign $bit x buffer path
+    set rows [list [expr {$index % $buffer_rows}] [expr {$buffer_rows + $index % $register_rows}]]
+    set groups [list [list $buffer] $path]
+    foreach row $rows group $groups {
+      set y [expr {$edge eq "south" ? [$core yMin] + $row * $row_height : [$core yMax] - ($row + 1) * $row_height}]
+      set width 0
+      foreach inst $group { incr width [[$inst getMaster] getWidth] }
+      set left [expr {$x - $width / 2}]
+      foreach inst $group {
+        place_fixed $inst $left $y
+        set left [[$inst getBBox] xMax]
+      }
+    }
+    incr index
+  }
+  return [list $buffer_rows $register_rows]
+}
+
+set pinned {}
+for {set pipe 0} {$pipe < 4} {incr pipe} {
+  set partition [$block findInst u_pipe$pipe]
+  foreach kind {ptr hdr} edge {north south} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+      if {![string match ${kind}${pipe}_* [$bterm getName]]} continue
+      set buffer [port_buffer $bterm]
+      if {$buffer eq ""} {
+        error "port [$bterm getName] has no port buffer"
+      }
+      if {$kind eq "ptr"} {
+        set path [pointer_path $buffer $partition]
+      } else {
+        set path [header_path $buffer $partition]
+      }
+      lappend ports [list [lindex [$bterm getFirstPinLocation] 1] $buffer $path]
+      lappend pinned $buffer {*}$path
+    }
+    lassign [place_band $ports $edge] buffer_rows register_rows
+    puts "pipe $pipe $edge edge: [llength $ports] ports, $buffer_rows buffer rows, $register_rows register rows"
+  }
+}
+
+# the other port buffers go on the row nearest their pin, on the west edge
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(ptr|hdr)\d_} [$bterm getName]]} continue
+  set buffer [port_buffer $bterm]
+  if {$buffer eq ""} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set row [expr {round(double($y - [$core yMin] - $row_height / 2) / $row_height)}]
+  set row [expr {min(max($row, 0), ([$core dy] / $row_height) - 1)}]
+  place_fixed $buffer [$core xMin] [expr {[$core yMin] + $row * $row_height}]
+  lappend pinned $buffer
+}
+puts "[llength $pinned] port buffers and port register cells fixed at their pins"
+
 # Routability mode is left off. The header and broadcast buses are bound to
 # the strips and channels, so cell inflation never brings the congestion
 # estimate to its target, and the placer loops for thousands of iterations
 # without spreading the cells.
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 estimate_parasitics -placement
+
+# They go back to PLACED, still on legal sites, so that resizing may swap
+# them and detailed placement moves them only as far as that needs.
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
 
 check_macros
 check_supplies -floorplanning

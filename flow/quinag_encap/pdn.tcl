@@ -19,16 +19,18 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+
+# pdngen stands V6 cuts 34 nm apart where the deck wants 45, in every array
+# up to M7, so each of them takes a wider cut pitch
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 
 # V7 keeps pdngen's arrays. V8 cuts need a 0.114 um pitch to pass the deck.
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The partitions' M6 straps are their supply pins. pdngen puts V6 cuts 34 nm
-# apart where the deck wants 45, so the cut pitch is set to 0.08 um.
+# the partitions' M6 straps are their supply pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells encap_pipe
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # M5 and M6 straps over the shared fakerams reach their M4 supply pins
 set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
@@ -42,7 +44,7 @@ add_pdn_stripe -grid fakerams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -o
 add_pdn_stripe -grid fakerams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid fakerams -layers {M4 M5}
 add_pdn_connect -grid fakerams -layers {M5 M6}
-add_pdn_connect -grid fakerams -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid fakerams -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
