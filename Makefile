@@ -41,9 +41,20 @@ place-partition:
 synth-top:
 	$(FLOW) LEVEL=$(TOP) OUT_DIR=$(CI_OUT)/$(TOP) THREADS=$(CI_THREADS) synth
 
+# The top's early check reads the partition's Liberty from pipe_views and
+# judges the paths into the partitions only when it is there. Views of the
+# placed partition are written for it here, so that the verdict does not
+# depend on what build/encap_pipe holds.
+CI_PIPE_VIEWS := $(CI_OUT)/$(PARTITION)-views
+
 early: place-partition synth-top
 	$(SIGNOFF) signoff/$(PARTITION).toml --early $(CI_PARTITION)/scan_stitch.odb -j $(CI_THREADS) --out $(CI_OUT)/$(PARTITION)-early
-	$(SIGNOFF) signoff/$(TOP).toml --early $(CI_OUT)/$(TOP)/synth.v -j $(CI_THREADS) --out $(CI_OUT)/$(TOP)-early
+	for corner in slow fast typical; do \
+		CORNERS=$$corner EARLY_SOURCE=$(CI_PARTITION)/scan_stitch.odb EARLY_DIR=$(CI_PIPE_VIEWS) \
+		$(FLOW) LEVEL=$(PARTITION) OUT_DIR=$(CI_PARTITION) THREADS=$(CI_THREADS) run SCRIPT=flow/$(TOP)/early_views.tcl || exit 1; \
+	done
+	$(SIGNOFF) signoff/$(TOP).toml --early $(CI_OUT)/$(TOP)/synth.v -D pipe_views=$(CI_PIPE_VIEWS) -j $(CI_THREADS) \
+		--out $(CI_OUT)/$(TOP)-early
 
 checks: place-partition
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PARTITION) $(CI_PARTITION)/scan_stitch.odb \
@@ -51,6 +62,30 @@ checks: place-partition
 
 test:
 	$(PYTHON) -m pytest -q tests
+
+# the fill byte change stays a patch, so that the frozen RTL still builds the
+# baseline; it is applied to a copy of the committed tree and tested there
+ECO_OUT ?= build/eco
+ECO_TREE = $(abspath $(ECO_OUT))/tree
+ECO_PATCH := eco/fill_byte.patch
+
+.PHONY: eco-tree eco-function eco-synth
+
+eco-tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	git archive HEAD | tar -x -C $(ECO_TREE)
+	patch -p1 -d $(ECO_TREE) --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+
+eco-function: eco-tree
+	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/test_model.py
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(PARTITION).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+		--out $(abspath $(ECO_OUT))/$(PARTITION)-function
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+		--out $(abspath $(ECO_OUT))/$(TOP)-function
+
+eco-synth: eco-tree
+	cd $(ECO_TREE) && $(FLOW) LEVEL=$(PARTITION) OUT_DIR=$(abspath $(ECO_OUT))/$(PARTITION) THREADS=$(CI_THREADS) synth
 
 # full build, partition first
 flow-$(PARTITION):

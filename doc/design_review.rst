@@ -82,7 +82,7 @@ testbench run named there passes on the RTL.
      - Top IR-drop run with the partitions drawing no current. The top's drop is reported far too low.
      - medium
      - Each partition draws its own workload power at its M6 pins in the top's IR-drop run.
-     - the top's IR-drop run, not made yet
+     - run quinag_encap-r6, the top's IR-drop run (1.05% at 117.6 mW). The power report notes ``each encap_pipe counts with the 24.83 mW of its own run``, the total of run encap_pipe-r7, and the instance power list of the IR-drop run holds ``"u_pipe0" "0.024830674339617498"`` and the same for ``u_pipe1`` to ``u_pipe3``. The per-instance power table of that report lists the four partitions at 0.0 W, since the partition's Liberty carries no power, so no line of that table shows it.
    * - C5
      - A one-cycle ``core_rst_n`` pulse between two ``axi_clk`` edges. The AXI side never sees it, its handshake stays out of step, and a write in flight is answered OKAY.
      - high

@@ -311,8 +311,10 @@ from that profile:
    * - ``hdr_tag``
      - ``ptr_tag`` of the lookup
 
-The layout of the profile word is given in the specification, section Field
-layouts, and its register addresses below.
+With the ECO, lanes whose mask bit is clear carry the profile's fill byte
+instead of 0x00 (section Fill byte (ECO)). The layout of the profile word is
+given in the specification, section Field layouts, and its register addresses
+below.
 
 Partition write port
 --------------------
@@ -599,6 +601,49 @@ Let a be the first ``axi_clk`` edge that samples ``axi_rst_n`` low.
 
 When both resets are asserted, the core reset and the AXI reset each act as
 above, and the port accepts a transfer again once both have ended.
+
+Fill byte (ECO)
+---------------
+
+The ECO on the partition changes the output of unmapped lanes, those whose
+mask bit is clear. For a lookup of n granules, with sel(i), mask and length
+taken from the profile as in section Lookups, lane i of ``hdr_data`` then
+carries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mask bit i
+     - sel(i)
+     - Lane i
+   * - clear
+     - any value
+     - Fill byte of the profile
+   * - set
+     - below min(length, 8n)
+     - Record byte sel(i)
+   * - set
+     - min(length, 8n) or above, 32 to 63 included
+     - 0x00
+
+The latency, ``hdr_mask`` and ``hdr_tag`` are unchanged, and so is every
+other port and register.
+
+The fill byte of profile p is bits 13:6 of the word at P + 0x1C (P = 0x2000 +
+64p), which is bits 237:230 of the profile macro 0 word. Byte 28 holds the
+length in bits 5:0 and fill bits 1:0 in bits 7:6, and byte 29 holds fill bits
+7:2. A write of the fill byte must therefore carry the length as well, for
+example the word (fill << 6) | length with ``wstrb`` 0x3. Bits 31:14 of that
+word and the whole word at P + 0x3C are spare. They are stored and read back
+but change no output.
+
+Because the fill byte and the length lie in one word of one profile macro, a
+single table write changes both, and a pipe's lookups see them change together
+at its delivering slot, as for any profile write. Before the ECO the fill byte
+is stored and read back like the other spare bits and changes no output. A
+profile written with a fill byte of 0x00 gives the same headers with and
+without the ECO.
 
 Scan
 ----

@@ -184,7 +184,7 @@ profile macro 1, both at row p.
    * - 229:224
      - Record length in bytes (0 to 63)
    * - 255:230
-     - Spare. Bits 237:230 are reserved for the fill byte of the planned change.
+     - Spare. The ECO takes bits 237:230 as the fill byte (section Fill byte (ECO)).
 
 .. list-table:: Profile macro 1 word
    :header-rows: 1
@@ -202,7 +202,8 @@ profile macro 1, both at row p.
 Of the 256 bits, 230 are used in macro 0 and 224 in macro 1.
 
 Output lane i carries record byte sel(i) when mask bit i is set and sel(i) is
-below min(length, 8n). Otherwise it carries zero. The header mask is the
+below min(length, 8n). Otherwise it carries zero, which the ECO changes for
+lanes whose mask bit is clear (section Fill byte (ECO)). The header mask is the
 profile's 64 mask bits as stored, and the header tag is the pointer's tag.
 
 Sizing parameter
@@ -216,9 +217,43 @@ accepted one is then dropped. The partition's cell count moves with it more
 than with any other parameter.
 
 At 64 the partition synthesizes to 26,141 cells, and 33,925 are placed once
-the clock tree and the repair buffers are in (run encap_pipe-r5). Any smaller
-value moves the count further below the planned 28,000 and halves the rate,
-so 64 is kept.
+the clock tree and the repair buffers are in (run encap_pipe-r7, the layout of
+run encap_pipe-r5). Any smaller value moves the count further below the
+planned 28,000 and halves the rate, so 64 is kept.
+
+The requirements estimate 28,000 cells per partition and 18,000 for the top's
+own logic, which with four sites makes about 130,000 placed cells. The built
+design has fewer cells than that after synthesis and more once placed.
+
+.. list-table:: Cell counts
+   :header-rows: 1
+   :widths: 28 14 16 14 28
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed
+     - Run
+   * - ``encap_pipe``, each site
+     - 28,000
+     - 26,141
+     - 33,925
+     - encap_pipe-r7
+   * - ``quinag_encap``, own logic
+     - 18,000
+     - 11,275
+     - 25,472
+     - quinag_encap-r6
+   * - Both levels, four sites
+     - 130,000
+     - 115,839
+     - 161,172
+     -
+
+The counts leave out the macros, the partition instances and the filler, decap
+and tap cells. Almost all of the growth from synthesis to placement is buffers
+and inverters for the clock trees, the ports and setup and hold repair, about
+7,800 in each partition and 14,200 at the top.
 
 Top level
 ---------
@@ -620,9 +655,9 @@ Top ports
    * - ``core_rst_n``, ``axi_rst_n``
      - func, shift
      - 50% of the period of their clock
-   * - ``scan_*``
-     - shift
-     - 50% of the shift period, in and out
+   * - ``scan_in``, ``scan_out``
+     - func, shift
+     - 50% of the period of their clock, in and out (setup in shift only)
    * - Every input and output
      - all
      - driven by ``BUFx4_ASAP7_75t_R``, 4 fF load unless stated above
@@ -644,6 +679,17 @@ Top ports
    * - Corners
      - SS (0.63 V, 100 C) and FF, setup and hold at each
 
+``axi_rst_n`` and scan chain 23 count from ``axi_clk``, which is ``core_clk``
+divided by two in func and by one in shift. Half its period is therefore
+1.0 ns in func and 5.0 ns in shift. ``core_rst_n`` and the other scan chains
+get 0.5 ns and 5.0 ns from ``core_clk``.
+
+The scan ports keep their budgets in func, where only hold is checked. With
+``scan_en`` low every scan flop takes its functional input, and the tester
+samples ``scan_out`` only while shifting, so neither setup path is real in
+func. The hold checks stay because the flow closes func mode only, and a scan
+path needs the same hold in both modes.
+
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -658,13 +704,71 @@ partition at all sites, one set of budgets holds at all four, and flat timing
 with extracted parasitics checks each site. The budget of each partition pin is
 listed in the integration notes.
 
-Planned change
---------------
+Fill byte (ECO)
+---------------
 
-After the baseline is signed off, a change to the fill rule is applied as an
-ECO on the partition master. A lane whose mask bit is clear will output the
-profile's fill byte, bits 237:230 of the macro 0 word, instead of zero. The
-outline, the pins and the four sites stay as they are, and the top is retimed
-flat. The change touches 512 lane output bits, about one cell each, which is
-about 1.8% of the partition's cells against the 3% allowed (estimate). Free
-area is kept near the output stage for it.
+After the baseline is signed off, the fill rule changes as an ECO on the
+partition master. A lane whose mask bit is clear (an unmapped lane) then
+carries its profile's fill byte instead of zero. The fill byte is bits 237:230
+of the profile macro 0 word. The other spare bits, 255:238 of macro 0 and
+255:224 of macro 1, stay unused and reach no output. A lane whose mask bit is
+set still carries zero when sel(i) is not below min(length, 8n). The
+requirements change only unmapped bytes, and such a lane is mapped, since the
+header mask marks it valid. The lane outputs and the register that sets the
+fill byte are given in the interface specification, section Fill byte (ECO).
+
+The fill byte is registered at edge 5 beside the profile word and again at
+edge 6 beside the header mask. An unmapped lane leaves the crossbar as zero,
+so the fill byte is ORed into it behind the partition output register. The
+output registers have a QN output only, so each output bit already passes an
+inverter there, and the ECO replaces it with one gate that also takes the fill
+byte. The crossbar and its registers stay as they are, and the latency stays
+7 cycles. The top does not change, because the profile shadows and the write
+broadcast already carry all 256 bits of each macro word. The outline, the pins
+and the four sites stay as they are, and the top is retimed flat.
+
+The frozen RTL, model and testbench are not edited, so that ``make`` still
+builds the baseline. The change to them is the patch ``eco/fill_byte.patch``.
+``make eco-function`` applies it to a copy of the committed tree and runs the
+model tests, the testbench and the mutants there, and ``make eco-synth``
+synthesizes the patched partition. The patched testbench adds the run
+``fill``, which checks the following on every pipe:
+
+- every lane of profiles that map no lane, with fill bytes 0x5A and 0xA5, so
+  that each fill bit takes both values on each lane
+- a profile with fill byte 0x00 and every other spare bit of both macros set,
+  which must read as zero on every lane
+- split masks with a length of 12, selects of 32 and above and every count,
+  where mapped lanes past the record keep zero
+- records with different fill bytes back to back
+- the fill byte rewritten six times, with lookups in the cycles before and
+  after the delivering slot, and the other spare bits rewritten in both macros
+
+The partition was synthesized from the committed tree and from the patched
+copy with the same flow, which gives the baseline 6 cells more than run
+encap_pipe-r7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Baseline
+     - With the ECO
+     - Change
+   * - Cells
+     - 26,147
+     - 26,216
+     - +69 (0.3%)
+   * - Flip-flops
+     - 2,187
+     - 2,203
+     - +16
+   * - Standard cell area
+     - 3,024 um2
+     - 3,069 um2
+     - +45 um2 (1.5%)
+
+The added area is within the 3% allowed. On the routed partition the ECO
+changes the 512 output gates and adds the 16 flip-flops and the fill byte's
+buffers. Free area is kept near the output stage for them.
