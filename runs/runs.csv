@@ -22,3 +22,4 @@ quinag_encap-r5,quinag_encap,final,-19.4,-108.5,-321.4,0,0,3219.8,44e4464 (after
 quinag_encap-r5,quinag_encap,signoff,-657.6,,-321.4,0,57597,3219.8,44e4464 (SIGNOFF FAIL: stale pending rows; shift setup from axi_rst_n)
 quinag_encap-r6,quinag_encap,final,-15.0,-74.7,-1.3,0,0,,7275da5 (ECO again from the routed database of r5)
 quinag_encap-r6,quinag_encap,signoff,-657.5,,-27.5,0,43554,,7275da5 (SIGNOFF OPEN: drc slack clocks electrical sdc)
+encap_pipe-r8,encap_pipe,signoff,83.5,0.0,11.7,0,0,3846.1,4783e9f (SIGNOFF PASS)
