@@ -55,8 +55,10 @@ build/signoff/encap_pipe-r8``::
      -
      - 29.2 ps
 
-The worst setup path at SS now runs from a bank read to the record register
-(worst paths in encap_pipe-r8-setup-func-SS.txt); it kept 83.5 ps. The timing
+The worst setup path at SS runs from the ``first_bank`` register into the
+address of ``u_profile1`` and keeps 83.5 ps; the worst hold path at FF ends at
+a header output register (encap_pipe-r8-setup-func-SS.txt and
+encap_pipe-r8-hold-func-FF.txt). The timing
 views show an insertion delay of 259.4 ps at SS and 158.4 ps at FF.
 
 SRAM clocks on the routed wires (encap_pipe-r8-sram-clocks.txt): five macros
