@@ -246,10 +246,20 @@ proc scan_input_behind {net depth} {
   }
   return ""
 }
+proc behind_buffers {net target depth} {
+  if {$net eq $target} { return 1 }
+  if {$depth == 0} { return 0 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[behind_buffers [[$inst getFirstOutput] getNet] $target [expr {$depth - 1}]]} { return 1 }
+  }
+  return 0
+}
 foreach chain {16 17 18 19 20 21 22 23} {
   set net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
   while {1} {
-    set scan_input [scan_input_behind $net 3]
+    set scan_input [scan_input_behind $net 10]
     if {$scan_input eq ""} break
     if {[$scan_input getNet] ne $net} {
       $scan_input disconnect
@@ -259,6 +269,9 @@ foreach chain {16 17 18 19 20 21 22 23} {
   }
   set output [[$block findInst scan_out_buffer_$chain] findITerm A]
   if {[$output getNet] ne $net} {
+    if {![behind_buffers $net [$output getNet] 10]} {
+      error "scan chain $chain ends at [$net getName], away from its scan_out buffer"
+    }
     $output disconnect
     $output connect $net
   }

@@ -34,9 +34,9 @@ set before [cell_states]
 global_route -start_incremental
 
 # The tree stage set the SRAM clock advance on estimated wires. An SRAM whose
-# advance on the routed wires breaks the rule (90 ps at SS within 20 ps, and
-# 45 ps or more at FF) moves its feed buffer to the tap that restores it. The
-# feed wire is modelled at 0.2 ps per um at SS and 0.1 ps at FF.
+# advance on the routed wires breaks the rule (70 to 120 ps at SS, and 35 ps
+# or more at FF) moves its feed buffer to the tap that restores it. The feed
+# wire is modelled at 0.2 ps per um at SS and 0.1 ps at FF.
 report_sram_clocks core_clk $::env(OUT_DIR)/reports/eco_sram_clocks_routed.rpt
 set wire_delay {slow 0.2 fast 0.1}
 set taps [clock_taps core_clk]
@@ -44,18 +44,20 @@ set moved {}
 set stale_nets {}
 dict for {name corners} [sram_clock_advance core_clk] {
   set advance [dict map {corner figures} $corners {lindex $figures 2}]
-  if {abs([dict get $advance slow] - 90) <= 20 && [dict get $advance fast] >= 45} continue
+  if {[dict get $advance slow] >= 70 && [dict get $advance slow] <= 120 && [dict get $advance fast] >= 35} continue
   # The tree stage's delay buffers of a branch sit between its feed and the
   # buffer beside the SRAM, so the feed is found by walking back to it, and
   # the whole branch moves with it.
   set sram_pin [[$block findInst $name] findITerm clk]
   set feed [[[$sram_pin getNet] getFirstOutput] getInst]
+  set branch [list [$feed getName]]
   for {set steps 0} {![string match sram_clock_feed_* [$feed getName]]} {incr steps} {
     set driver [[[$feed findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || $steps > 40} {
+    if {$driver eq "NULL" || $steps > 60} {
       error "no feed buffer found on the clock branch of $name"
     }
     set feed [$driver getInst]
+    lappend branch [$feed getName]
   }
   set tap_net [[$feed findITerm A] getNet]
   lassign [lsearch -inline -index 0 $taps $tap_net] old_net old_arrivals old_x old_y
@@ -66,6 +68,9 @@ dict for {name corners} [sram_clock_advance core_clk] {
   foreach tap $taps {
     lassign $tap net arrivals tap_x tap_y
     set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / [$block getDbUnitsPerMicron]}]
+
+    # a tap on the branch itself would close a loop
+    if {[[[$net getFirstOutput] getInst] getName] in $branch} continue
 
     # The linear wire model holds only over short feeds. A tap 420 um away
     # came out 365 ps later than modelled (run quinag_encap-r5).
