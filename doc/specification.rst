@@ -589,23 +589,47 @@ pitch).
 Clock trees
 -----------
 
-``core_clk`` and ``axi_clk`` enter on the west edge. The core tree runs a trunk
-along the north strip, with taps for each partition's clock pin and the strip
-registers, and taps through the channels for the south strip. Each partition
-clock pin is balanced with the partition's insertion delay taken into account,
-so that the partition's boundary registers and the strip registers see the same
-clock. The AXI tree is balanced to the core tree at the handshake registers.
+``core_clk`` and ``axi_clk`` enter on the west edge. ``core_clk`` runs from its
+port along the north strip to the middle of the partition row, where it splits
+into a two-level tree whose four leaves stand above the partitions' clock pins.
+Every root-to-leaf path has the same buffers and wire lengths, because the clock
+pins are spaced evenly. A like tree in the south strip is fed down the channel
+between the middle two sites. Each partition clock pin hangs on a north leaf
+through its own buffer.
 
-Macro clock pins are tapped ahead of the register sinks, by about 90 ps at SS
-and at least 45 ps at FF, and the advance is checked at both corners. Each
-macro input needs 50 ps of hold. With an advance of only 50 ps at SS (about
-25 ps at FF), a register that drives a macro input directly gives 54 ps to
+The top's registers are grouped by region (west region, or the north or south
+strip of the nearest site) and by whether a clock gate stands in front of
+them. Each group hangs on the nearest leaf through a tap buffer and a pad of
+delay buffers that stands in for the partition's insertion delay (259.4 ps at
+SS and 158.4 ps at FF, run encap_pipe-r8). The pads are sized at SS and FF
+together against the sites' registers, that is the clock pin arrival plus the
+insertion delay. The west region hangs on a line of trunk buffers that runs back
+from the middle of the row, so that its clock passes through as many trunk
+stages as the sites' does. ``axi_clk`` runs out and back along the same path a
+few rows lower, so that the AXI half of the handshake follows the core half
+across corners. The tree builder then builds each group's own tree.
+
+The top guarantees that the mean clock arrival of every register group lies
+within 20 ps of the sites' registers at SS and at FF. The partition's minimum
+budgets rest on that figure (section Budgets). In run quinag_encap-r7 the
+groups lay within 18.6 ps after the tree stage.
+
+Macro clock pins are tapped ahead of the registers, so that a register that
+drives a macro input directly meets the macro's 50 ps hold time. With an
+advance of only 50 ps at SS (about 25 ps at FF), such a path gives 54 ps to
 68 ps at FF against 58 ps to 63 ps of required hold with uncertainty and
-derate. The larger advance covers most of the hold time and gives the macro
-read paths the same margin. The register-to-macro input paths lose it, which
-they can afford because they are short. The bank-to-profile path is not
-affected, since both ends are advanced alike. Room for hold buffers is kept at
-each macro pin edge all the same.
+derate. The routed layouts show that the advance is not what binds hold at the
+macros, because hold repair pads the shortest paths. In run encap_pipe-r8 the
+least hold slack at a macro input at FF is 24.6 ps, at ``u_profile0`` (advanced
+58.1 ps), while ``u_bank3``, advanced only 41.5 ps, keeps 57.3 ps. The least
+setup slack at a macro input at SS is 83.5 ps, on the bank-to-profile address
+path, whose two ends are advanced alike.
+
+The rule is therefore stated as a window on the routed layout. Each macro
+clock is advanced 70 ps to 120 ps ahead of the register mean at SS and at
+least 35 ps at FF, and every macro input must meet hold at FF and setup at SS
+with the sign-off margins. The flow aims at 90 ps at SS and 45 ps or more at
+FF. Room for hold buffers is kept at each macro pin edge.
 
 Power
 -----
@@ -703,6 +727,13 @@ uncertainty. Because the strip registers sit at the same distance from their
 partition at all sites, one set of budgets holds at all four, and flat timing
 with extracted parasitics checks each site. The budget of each partition pin is
 listed in the integration notes.
+
+The minimum budgets cover the skew that the top's clock plan allows between a
+site's registers and the top's boundary registers, 20 ps at SS and FF (section
+Clock trees), plus 6 ps by which flat timing reads hold inside a block worse
+than the block alone. An output therefore has a minimum delay of -26 ps. An
+input also counts the least clock-to-output of the top flop that launches it,
+20 ps at FF, and has a minimum delay of -6 ps.
 
 Fill byte (ECO)
 ---------------
