@@ -235,6 +235,28 @@ foreach bterm [$block getBTerms] {
   place_fixed $buffer [$core xMin] [expr {[$core yMin] + $row * $row_height}]
   lappend pinned $buffer
 }
+# The retimed core reset reaches every site and the west region. Placed near
+# the west region, its path to the far site took 1,030 ps at global routing
+# (run quinag_encap-r7), so the register stands in the middle of the north
+# strip, just above the sites.
+set reset [$block findInst {core_rst_retimed_n$_DFF_P_}]
+if {$reset eq "NULL"} {
+  error "no retimed core reset register"
+}
+set left 1e30
+set right 0
+set site_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "encap_pipe"} continue
+  set box [$inst getBBox]
+  set left [expr {min($left, [$box xMin])}]
+  set right [expr {max($right, [$box xMax])}]
+  set site_top [expr {max($site_top, [$box yMax])}]
+}
+set reset_row [expr {[$core yMin] + $row_height * (int(ceil(double($site_top - [$core yMin]) / $row_height)) + 4)}]
+place_fixed $reset [expr {($left + $right) / 2}] $reset_row
+lappend pinned $reset
+
 puts "[llength $pinned] port buffers and port register cells fixed at their pins"
 
 # Routability mode is left off. The header and broadcast buses are bound to
