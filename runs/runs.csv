@@ -23,3 +23,5 @@ quinag_encap-r5,quinag_encap,signoff,-657.6,,-321.4,0,57597,3219.8,44e4464 (SIGN
 quinag_encap-r6,quinag_encap,final,-15.0,-74.7,-1.3,0,0,,7275da5 (ECO again from the routed database of r5)
 quinag_encap-r6,quinag_encap,signoff,-657.5,,-27.5,0,43554,,7275da5 (SIGNOFF OPEN: drc slack clocks electrical sdc)
 encap_pipe-r8,encap_pipe,signoff,83.5,0.0,11.7,0,0,3846.1,4783e9f (SIGNOFF PASS)
+quinag_encap-r7,quinag_encap,cts,4.9,0.0,8.4,,,,e24e904 (3300 hold buffers; groups within 18.6 ps of the sites)
+quinag_encap-r7,quinag_encap,global_route,-123.7,-1287.5,-3.4,0,,,e24e904 (stopped: retimed reset fan-out 1030 ps)
