@@ -25,3 +25,5 @@ quinag_encap-r6,quinag_encap,signoff,-657.5,,-27.5,0,43554,,7275da5 (SIGNOFF OPE
 encap_pipe-r8,encap_pipe,signoff,83.5,0.0,11.7,0,0,3846.1,4783e9f (SIGNOFF PASS)
 quinag_encap-r7,quinag_encap,cts,4.9,0.0,8.4,,,,e24e904 (3300 hold buffers; groups within 18.6 ps of the sites)
 quinag_encap-r7,quinag_encap,global_route,-123.7,-1287.5,-3.4,0,,,e24e904 (stopped: retimed reset fan-out 1030 ps)
+quinag_encap-r8,quinag_encap,cts,5.5,0.0,10.0,,,,cd8830c (3415 hold buffers)
+quinag_encap-r8,quinag_encap,global_route,-63.3,-945.4,0.1,0,,,cd8830c (stopped: broadcast from the ICGx1-gated queue group)

@@ -238,6 +238,18 @@ foreach group [dict keys $axi_groups] {
   group_tap ${group}_clock $group $net
 }
 
+# The gates in the RTL are ICGx1. Driving the root of a 267-register tree,
+# the broadcast queue's gate gave a 184 ps slew and 107 ps of delay at global
+# routing (run quinag_encap-r8), so every gate that starts a group's tree is
+# upsized.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach {group iterms} [concat $core_groups $axi_groups] {
+  if {![string match *_gated $group]} continue
+  foreach iterm $iterms {
+    [$iterm getInst] swapMaster $gate_master
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 puts "clock structure: [llength $tree_nets] nets for the tree builder, [dict size $group_taps] register groups"
