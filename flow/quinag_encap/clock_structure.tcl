@@ -122,6 +122,54 @@ proc sink_groups {port} {
   return $groups
 }
 
+proc region_of {x y} {
+  global west_edge site_top site_bottom
+  if {$x < $west_edge - 6.0} { return west }
+  if {$y > ($site_top + $site_bottom) / 2} { return north[nearest_site $x] }
+  return south[nearest_site $x]
+}
+
+# A clock gate whose registers lie in more than one region gets a copy for
+# each further region, at the centre of that region's registers, so that each
+# group's tree stays in its region. The broadcast queue's gate stands in the
+# west region, and its tree clocked site_sel, placed by the sites, 114 ps
+# after the write-data registers that it feeds (run quinag_encap-r9).
+foreach port {core_clk axi_clk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set regions {}
+    foreach sink [$gated_net getITerms] {
+      if {[$sink isOutputSignal]} continue
+      lassign [[$sink getInst] getLocation] x y
+      dict lappend regions [region_of [microns $x] [microns $y]] $sink
+    }
+    if {[dict size $regions] < 2} continue
+    set largest ""
+    dict for {region sinks} $regions {
+      if {$largest eq "" || [llength $sinks] > [llength [dict get $regions $largest]]} { set largest $region }
+    }
+    dict for {region sinks} $regions {
+      if {$region eq $largest} continue
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$region]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [clock_net [$gated_net getName]_$region]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $copy_net
+      }
+      lassign [sink_center $sinks] x y
+      $copy setLocation {*}[row_point_near [dbu $x] [dbu $y]]
+      $copy setPlacementStatus PLACED
+      puts "[$gate getName]: copy for [llength $sinks] registers in $region"
+    }
+  }
+}
+
 set core_net [[$block findBTerm core_clk] getNet]
 set core_groups [sink_groups core_clk]
 foreach {name iterms} $core_groups {
