@@ -27,3 +27,5 @@ quinag_encap-r7,quinag_encap,cts,4.9,0.0,8.4,,,,e24e904 (3300 hold buffers; grou
 quinag_encap-r7,quinag_encap,global_route,-123.7,-1287.5,-3.4,0,,,e24e904 (stopped: retimed reset fan-out 1030 ps)
 quinag_encap-r8,quinag_encap,cts,5.5,0.0,10.0,,,,cd8830c (3415 hold buffers)
 quinag_encap-r8,quinag_encap,global_route,-63.3,-945.4,0.1,0,,,cd8830c (stopped: broadcast from the ICGx1-gated queue group)
+quinag_encap-r9,quinag_encap,cts,2.9,0.0,10.0,,,,34d75a6 (3458 hold buffers; groups within 14.5 ps)
+quinag_encap-r9,quinag_encap,global_route,-68.5,-831.1,-6.7,0,,,34d75a6 (stopped: queue gate's tree spans the west region and the sites)
