@@ -1,31 +1,31 @@
-run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_or_state
-quinag_encap-r1,quinag_encap,place,-43.1,-158.5,-7.3,,,2468,uncommitted trial placement on early partition views
-encap_pipe-r1,encap_pipe,place,229.4,0.0,-12.1,,,3494.3,6a579ef with uncommitted flow edits (ideal clocks)
-encap_pipe-r2,encap_pipe,cts,192.2,0.0,7.5,,,3726.0,6a579ef with uncommitted flow edits
-encap_pipe-r3,encap_pipe,final,153.0,0.0,-2.1,0,0,3730.4,6a579ef with uncommitted flow edits (no ECO; SRAM feed nets misnamed)
-quinag_encap-r2,quinag_encap,place,-64.2,-136.4,-6.8,,,2468.3,6a579ef with uncommitted flow edits (partition views of 04:17; ideal clocks)
-quinag_encap-r2,quinag_encap,cts,-247.5,-4118.5,-77.0,,,,6a579ef with uncommitted flow edits (partition views of 04:17)
-quinag_encap-r2,quinag_encap,global_route,-321.4,-6847.3,-95.8,0,,,6a579ef with uncommitted flow edits (partition views of 04:17; no hold repair)
-quinag_encap-r3,quinag_encap,route,,,,0,10030,,6a579ef with uncommitted flow edits (stopped after the first pass)
-encap_pipe-r4,encap_pipe,signoff,154.6,0.0,10.5,0,0,3868.6,6a579ef with uncommitted flow edits (SIGNOFF FAIL: gatesim structure record)
-encap_pipe-r5,encap_pipe,signoff,154.8,0.0,8.3,0,0,3868.2,923f5f9 (SIGNOFF PASS)
-quinag_encap-s1,quinag_encap,signoff,,,,,,,f066b76 (SIGNOFF OPEN: no routed top; synthesized netlist only)
-encap_pipe-r6,encap_pipe,signoff,154.8,0.0,8.3,0,0,3868.2,da3b3fa (rebuild of r5; SIGNOFF FAIL: gatesim on an assertion of the retimed reset)
-quinag_encap-r4,quinag_encap,place,-8.0,-8.0,-10.7,,,,da3b3fa (partition views of run encap_pipe-r6)
-quinag_encap-r4,quinag_encap,cts,-90.7,-3023.9,-84.2,,,,da3b3fa
-quinag_encap-r4,quinag_encap,global_route,-116.8,-5396.1,-49.8,0,,,da3b3fa (before repair; hold repair stopped after 20 minutes)
-encap_pipe-r7,encap_pipe,signoff,154.8,0.0,8.3,0,0,3868.2,b21c0d3 on the layout of r6 (SIGNOFF PASS)
-quinag_encap-r5,quinag_encap,cts,-12.8,-34.1,-1.7,,,,44e4464
-quinag_encap-r5,quinag_encap,global_route,-97.5,-3111.4,-54.2,0,,,44e4464 (no repair in the stage)
-quinag_encap-r5,quinag_encap,route,-152.2,-8904.6,-52.8,0,0,,44e4464 (routed wires before the ECO)
-quinag_encap-r5,quinag_encap,final,-19.4,-108.5,-321.4,0,0,3219.8,44e4464 (after the ECO; one SRAM feed moved 420 um)
-quinag_encap-r5,quinag_encap,signoff,-657.6,,-321.4,0,57597,3219.8,44e4464 (SIGNOFF FAIL: stale pending rows; shift setup from axi_rst_n)
-quinag_encap-r6,quinag_encap,final,-15.0,-74.7,-1.3,0,0,,7275da5 (ECO again from the routed database of r5)
-quinag_encap-r6,quinag_encap,signoff,-657.5,,-27.5,0,43554,,7275da5 (SIGNOFF OPEN: drc slack clocks electrical sdc)
-encap_pipe-r8,encap_pipe,signoff,83.5,0.0,11.7,0,0,3846.1,4783e9f (SIGNOFF PASS)
-quinag_encap-r7,quinag_encap,cts,4.9,0.0,8.4,,,,e24e904 (3300 hold buffers; groups within 18.6 ps of the sites)
-quinag_encap-r7,quinag_encap,global_route,-123.7,-1287.5,-3.4,0,,,e24e904 (stopped: retimed reset fan-out 1030 ps)
-quinag_encap-r8,quinag_encap,cts,5.5,0.0,10.0,,,,cd8830c (3415 hold buffers)
-quinag_encap-r8,quinag_encap,global_route,-63.3,-945.4,0.1,0,,,cd8830c (stopped: broadcast from the ICGx1-gated queue group)
-quinag_encap-r9,quinag_encap,cts,2.9,0.0,10.0,,,,34d75a6 (3458 hold buffers; groups within 14.5 ps)
-quinag_encap-r9,quinag_encap,global_route,-68.5,-831.1,-6.7,0,,,34d75a6 (stopped: queue gate's tree spans the west region and the sites)
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_or_state,hold_buffers
+quinag_encap-r1,quinag_encap,place,-43.1,-158.5,-7.3,,,2468,uncommitted trial placement on early partition views,
+encap_pipe-r1,encap_pipe,place,229.4,0.0,-12.1,,,3494.3,6a579ef with uncommitted flow edits (ideal clocks),
+encap_pipe-r2,encap_pipe,cts,192.2,0.0,7.5,,,3726.0,6a579ef with uncommitted flow edits,
+encap_pipe-r3,encap_pipe,final,153.0,0.0,-2.1,0,0,3730.4,6a579ef with uncommitted flow edits (no ECO; SRAM feed nets misnamed),
+quinag_encap-r2,quinag_encap,place,-64.2,-136.4,-6.8,,,2468.3,6a579ef with uncommitted flow edits (partition views of 04:17; ideal clocks),
+quinag_encap-r2,quinag_encap,cts,-247.5,-4118.5,-77.0,,,,6a579ef with uncommitted flow edits (partition views of 04:17),
+quinag_encap-r2,quinag_encap,global_route,-321.4,-6847.3,-95.8,0,,,6a579ef with uncommitted flow edits (partition views of 04:17; no hold repair),
+quinag_encap-r3,quinag_encap,route,,,,0,10030,,6a579ef with uncommitted flow edits (stopped after the first pass),
+encap_pipe-r4,encap_pipe,signoff,154.6,0.0,10.5,0,0,3868.6,6a579ef with uncommitted flow edits (SIGNOFF FAIL: gatesim structure record),
+encap_pipe-r5,encap_pipe,signoff,154.8,0.0,8.3,0,0,3868.2,923f5f9 (SIGNOFF PASS),
+quinag_encap-s1,quinag_encap,signoff,,,,,,,f066b76 (SIGNOFF OPEN: no routed top; synthesized netlist only),
+encap_pipe-r6,encap_pipe,signoff,154.8,0.0,8.3,0,0,3868.2,da3b3fa (rebuild of r5; SIGNOFF FAIL: gatesim on an assertion of the retimed reset),
+quinag_encap-r4,quinag_encap,place,-8.0,-8.0,-10.7,,,,da3b3fa (partition views of run encap_pipe-r6),
+quinag_encap-r4,quinag_encap,cts,-90.7,-3023.9,-84.2,,,,da3b3fa,
+quinag_encap-r4,quinag_encap,global_route,-116.8,-5396.1,-49.8,0,,,da3b3fa (before repair; hold repair stopped after 20 minutes),
+encap_pipe-r7,encap_pipe,signoff,154.8,0.0,8.3,0,0,3868.2,b21c0d3 on the layout of r6 (SIGNOFF PASS),3900
+quinag_encap-r5,quinag_encap,cts,-12.8,-34.1,-1.7,,,,44e4464,
+quinag_encap-r5,quinag_encap,global_route,-97.5,-3111.4,-54.2,0,,,44e4464 (no repair in the stage),
+quinag_encap-r5,quinag_encap,route,-152.2,-8904.6,-52.8,0,0,,44e4464 (routed wires before the ECO),
+quinag_encap-r5,quinag_encap,final,-19.4,-108.5,-321.4,0,0,3219.8,44e4464 (after the ECO; one SRAM feed moved 420 um),
+quinag_encap-r5,quinag_encap,signoff,-657.6,,-321.4,0,57597,3219.8,44e4464 (SIGNOFF FAIL: stale pending rows; shift setup from axi_rst_n),
+quinag_encap-r6,quinag_encap,final,-15.0,-74.7,-1.3,0,0,,7275da5 (ECO again from the routed database of r5),
+quinag_encap-r6,quinag_encap,signoff,-657.5,,-27.5,0,43554,,7275da5 (SIGNOFF OPEN: drc slack clocks electrical sdc),8505
+encap_pipe-r8,encap_pipe,signoff,83.5,0.0,11.7,0,0,3846.1,4783e9f (SIGNOFF PASS),3394
+quinag_encap-r7,quinag_encap,cts,4.9,0.0,8.4,,,,e24e904 (3300 hold buffers; groups within 18.6 ps of the sites),3300
+quinag_encap-r7,quinag_encap,global_route,-123.7,-1287.5,-3.4,0,,,e24e904 (stopped: retimed reset fan-out 1030 ps),
+quinag_encap-r8,quinag_encap,cts,5.5,0.0,10.0,,,,cd8830c (3415 hold buffers),3415
+quinag_encap-r8,quinag_encap,global_route,-63.3,-945.4,0.1,0,,,cd8830c (stopped: broadcast from the ICGx1-gated queue group),
+quinag_encap-r9,quinag_encap,cts,2.9,0.0,10.0,,,,34d75a6 (3458 hold buffers; groups within 14.5 ps),3458
+quinag_encap-r9,quinag_encap,global_route,-68.5,-831.1,-6.7,0,,,34d75a6 (stopped: queue gate's tree spans the west region and the sites),
