@@ -27,6 +27,7 @@ STAGE_TCL_scan_stitch := flow/quinag_encap/scan_stitch.tcl
 STAGE_TCL_cts := flow/quinag_encap/cts.tcl
 STAGE_SOURCES_cts += flow/quinag_encap/clock_structure.tcl
 STAGE_TCL_global_route := flow/quinag_encap/global_route.tcl
+STAGE_TCL_route := flow/quinag_encap/route.tcl
 STAGE_TCL_eco := flow/quinag_encap/eco.tcl
 PLACE_CHECK_TCL := flow/quinag_encap/checks.tcl
 
