@@ -13,7 +13,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
 .PHONY: all ci function function-partition function-top place-partition synth-top early checks test signoff signoff-partition signoff-top \
-	floorplan-checks scan-shift flat-timing fourstate handoff $(addprefix flow-,$(LEVELS)) clean
+	floorplan-checks scan-shift flat-timing clock-groups fourstate handoff $(addprefix flow-,$(LEVELS)) clean
 
 all: handoff
 
@@ -87,6 +87,29 @@ eco-function: eco-tree
 eco-synth: eco-tree
 	cd $(ECO_TREE) && $(FLOW) LEVEL=$(PARTITION) OUT_DIR=$(abspath $(ECO_OUT))/$(PARTITION) THREADS=$(CI_THREADS) synth
 
+# The ECO is a stage on a copy of the routed baseline partition (ECO_BASE),
+# followed by the flow's eco and final stages. The database, GDS and views go
+# to $(ECO_OUT)/encap_pipe beside the patched synthesis, which is the reference
+# for equivalence.
+ECO_BASE ?= build/$(PARTITION)
+
+.PHONY: eco-partition eco-signoff
+
+eco-partition: eco-synth
+	$(MAKE) --no-print-directory -f flow/$(PARTITION)_eco.mk LEVEL=$(PARTITION) OUT_DIR=$(ECO_OUT)/$(PARTITION) \
+		ECO_BASE=$(ECO_BASE) final views
+
+# The ECO is signed off from the patched tree, so that the design, the bench and
+# the RTL are the patched ones, and the build is named by its absolute path
+# (-D eco). No shared lock lies beside the tree, so the lock is compared from
+# the checkout first. By hand, after make eco-partition:
+#   signoff run signoff/encap_pipe_eco.toml --only lock --out build/eco/signoff-lock
+#   cd build/eco/tree && signoff run signoff/encap_pipe_eco.toml -D eco=$PWD/.. --out $PWD/../signoff
+eco-signoff: eco-tree
+	$(SIGNOFF) signoff/$(PARTITION)_eco.toml --only lock --out $(ECO_OUT)/signoff-lock
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(PARTITION)_eco.toml -D eco=$(abspath $(ECO_OUT)) \
+		--out $(abspath $(ECO_OUT))/signoff
+
 # full build, partition first
 flow-$(PARTITION):
 	$(FLOW) LEVEL=$(PARTITION) final views
@@ -97,7 +120,7 @@ flow-$(TOP): flow-$(PARTITION)
 handoff: flow-$(TOP)
 
 # every step runs even after a failure, and the target fails at the end if any step did
-SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks scan-shift flat-timing fourstate
+SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks scan-shift flat-timing clock-groups fourstate
 
 signoff: handoff
 	@failed=""; \
@@ -148,6 +171,14 @@ flat-%:
 	sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > build/flat/$*.log 2>&1 \
 		|| { cat build/flat/$*.rpt; exit 1; }
 	cat build/flat/$*.rpt
+
+# the top's register groups against the sites' registers, at SS and FF
+clock-groups:
+	@mkdir -p build/checks
+	DATABASE=build/$(TOP)/final.odb SPEF=build/$(TOP)/final.spef SKEW_LIMIT_PS=20 REPORT=build/checks/clock_groups.rpt \
+		$(FLOW) LEVEL=$(TOP) THREADS=4 run SCRIPT=scripts/clock_groups.tcl > build/checks/clock_groups.log 2>&1 \
+		|| { cat build/checks/clock_groups.rpt; exit 1; }
+	cat build/checks/clock_groups.rpt
 
 fourstate:
 	$(PYTHON) scripts/four_state.py
