@@ -14,12 +14,12 @@ unmirrored). The top `quinag_encap` holds the AXI4-Lite register port, the
 slab allocator, the write broadcast, the readback shadows and the registered
 pipe ports.
 
-![encap_pipe, routed (run encap_pipe-r5)](runs/encap_pipe/encap_pipe-r5-final.png)
+![quinag_encap, routed (run quinag_encap-r6)](runs/quinag_encap/quinag_encap-r6-final.png)
 
-The routed partition (runs encap_pipe-r5 to r7, one layout): the two profile
-macros on the west edge, the four record banks on the east edge and the
-crossbar between them. The routed top is in
-runs/quinag_encap/quinag_encap-r6-final.png.
+The routed top of run quinag_encap-r6: the four partition sites in a row with
+12 um channels between them, the west region with the four shared SRAMs, and
+the monitor keep-out on the north edge above site 2. The routed partition of
+run encap_pipe-r7 is in runs/encap_pipe/encap_pipe-r7-final.png.
 
 The specification, the interface, the integration notes and the design review
 are in doc/. Run records are in runs/, with one line for each run in
@@ -39,69 +39,73 @@ quinag_encap-r5):
 
 ## Targets and results
 
-The partition's figures come from run encap_pipe-r7, the sign-off of the
-layout of r5 and r6 with the RTL of commit b21c0d3
-(`signoff run signoff/encap_pipe.toml --record`). The top's come from run
-quinag_encap-r4 (placement), run quinag_encap-r5 (routed, commit 44e4464) and
-run quinag_encap-r6 (its ECO again with SRAM feeds kept near their SRAM,
-commit 7275da5, `signoff run signoff/quinag_encap.toml --record`).
+The partition's figures come from run encap_pipe-r8 (commit 4783e9f,
+`signoff run signoff/encap_pipe.toml --record`), the fill-byte ECO's from
+its sign-off on that layout (commit cdb6d64). The top's routed figures still
+come from run quinag_encap-r6 (commit 7275da5). Runs r7 to r9 of the top
+brought in the clock structure by script, the new grid and constraints and
+stopped at global routing, and run r10 was routing when this was written.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 record per cycle per pipe | 1.0 (lowest of the four pipes) | bench `workload` |
 | Latency | fixed, at most 10 cycles | 7 cycles, minimum and maximum | bench `workload` |
-| Partition setup, SS, 1.0 ns | slack 0 or more | +154.8 ps | encap_pipe-r7 |
-| Partition hold, FF | slack 0 or more | +8.3 ps | encap_pipe-r7 |
-| Partition cells | about 28,000 | 26,141 synthesized, 33,925 placed | encap_pipe-r7 |
-| Partition layers | M1 to M6 | signals on M2 to M6, power pins on M6, no DRC or router marker | encap_pipe-r7 |
-| Partition IR drop | 1.0% of the 2.5% | 0.40% at 24.8 mW | encap_pipe-r7 |
-| SRAM power | 3 mW each | 3 mW each with `macro_mw` at both levels (partition 3.00 to 3.03 mW) | encap_pipe-r7, quinag_encap-r6 |
-| SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r7, quinag_encap-r5 |
-| Scan chains | at most 1,000 flops, one clock each | partition 547, 547, 547, 546; top 573 (x6), 568, 107 (`axi_clk`) | encap_pipe-r7, quinag_encap-r5 |
-| Scan shift on the final netlists | every chain | 4 partition chains and 24 top chains flushed | `make scan-shift`, quinag_encap-r6 |
-| Top outline | about 2.2 wide per 1 high | 582.336 x 264.600 um (2.20) | quinag_encap-r5 |
-| Channels between sites | at most 12 um | 11.66 um | quinag_encap-r5 |
-| Monitor keep-out | no cells, no M1 to M7 wires | no cells, blockages on M1 to M7 | quinag_encap-r5 |
-| Top setup, SS, placed | within about 5% of the period | -8.0 ps | quinag_encap-r4 |
+| Partition setup, SS, 1.0 ns | slack 0 or more | +83.5 ps | encap_pipe-r8 |
+| Partition hold, FF | slack 0 or more | +11.7 ps | encap_pipe-r8 |
+| Partition cells | about 28,000 | 26,141 synthesized, 33,533 placed (3,394 hold buffers) | encap_pipe-r8 |
+| Partition layers | M1 to M6 | signals on M2 to M6, power pins on M6, no DRC or router marker | encap_pipe-r8 |
+| Partition IR drop | 1.0% of the 2.5% | 0.40% at 24.9 mW | encap_pipe-r8 |
+| Partition port register skew | within 50 ps | 29.2 ps | encap_pipe-r8 |
+| ECO cell area | at most 1.03 times the baseline | 1.0142 (3,900.73 against 3,846.10 um2) | ECO on encap_pipe-r8 |
+| ECO timing | slack 0 or more | setup +140.1 ps at SS, hold +11.2 ps at FF | ECO on encap_pipe-r8 |
+| SRAM clock advance | 70 to 120 ps at SS, 35 ps or more at FF | partition 81.6 to 96.2 ps at SS, 41.5 to 58.5 ps at FF | encap_pipe-r8 |
+| SRAM power | 3 mW each | 3 mW each with `macro_mw` at both levels | encap_pipe-r8, quinag_encap-r6 |
+| SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r8, quinag_encap-r6 |
+| Scan chains | at most 1,000 flops, one clock each | partition 547, 547, 547, 546; top 573 (x6), 568, 107 (`axi_clk`) | encap_pipe-r8, quinag_encap-r6 |
+| Top outline | about 2.2 wide per 1 high, at most 155,600 um2 | 582.336 x 264.600 um (2.20), 154,086.1 um2 | quinag_encap-r6 |
+| Channels between sites | at most 12 um | 11.66 um | quinag_encap-r6 |
+| Monitor keep-out | no cells, no M1 to M7 wires | no cells, blockages on M1 to M7 | quinag_encap-r6 |
+| Top register groups against the sites | within 20 ps at SS and FF | within 14.5 ps at the tree stage (r9); r6: up to 97 ps | quinag_encap-r9, `make clock-groups` on r6 |
+| Top setup, SS, global routing | slack 0 or more | -18.9 ps (r10; -123.7, -63.3, -68.5 in r7 to r9) | quinag_encap-r10 |
 | Top setup, routed | slack 0 or more | func -15.0 ps at SS, shift -657.5 ps at SS | quinag_encap-r6 |
-| Top hold, routed | slack 0 or more | -27.5 ps at FF on 98 endpoints (-321.4 ps in r5, at one shadow SRAM) | quinag_encap-r6 |
+| Top hold, routed | slack 0 or more | -27.5 ps at FF on 98 endpoints | quinag_encap-r6 |
 | Top routing | M1 to M7, no violation | no router marker; 43,554 DRC markers, all V6 spacing | quinag_encap-r6 |
 | Top IR drop | 1.5% of the 2.5% | 1.05% at 117.6 mW | quinag_encap-r6 |
-| Flat timing, both levels | met at all four sites | not met: setup -26.7 ps at SS, hold -73.6 ps at SS and -54.1 ps at FF | `make flat-timing`, quinag_encap-r6 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r7, quinag_encap-r6 |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20 with the bench of commit 93f473a (29 in r7); top 29 and 20 | encap_pipe-r7, quinag_encap-r6 |
-| Sign-off | SIGNOFF PASS at every level | partition PASS, top OPEN (FAIL in r5) | encap_pipe-r7, quinag_encap-r6 |
+| Flat timing, both levels | met at all four sites | not met: func setup -17.9 ps at SS (u_pipe3), hold -27.0 ps at SS and -26.4 ps at FF at top inputs; 0 partially annotated drivers | `make flat-timing` script of commit 1c7f180 on quinag_encap-r6 and encap_pipe-r7 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r8, quinag_encap-r6 |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch) | encap_pipe-r8, quinag_encap-r6, `make eco-function` |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition 28 passed, record row missing; top OPEN | encap_pipe-r8, quinag_encap-r6 |
 
 ## Status
 
 The design is not signed off. The partition passes `signoff` whole (run
-encap_pipe-r7). The top has a routed layout and GDS (runs quinag_encap-r5 and
-r6). The whole sign-off of r5 ended SIGNOFF FAIL, sixteen checks failing only
-on rows of signoff/pending that still described the unrouted top. Those rows
-are gone, and the misses of r6 stand there with their figures and causes
-(run r6: SIGNOFF OPEN, 24 checks passed). The main ones are:
+encap_pipe-r8), with minimum port budgets that cover the skew allowed between
+levels and scan chains ordered by clock leaf. The fill-byte ECO has been
+applied to that layout as a scripted stage and passes every check but the
+missing record row. The top's last whole sign-off is still that of run r6
+(SIGNOFF OPEN), and its misses stand in signoff/pending.
 
-- The core tree is built from one root across the die, so registers on the
-  west edge are clocked about 200 ps later than those by the sites. The
-  broadcast path to the pipe write-data registers misses setup by 15.0 ps,
-  port register skew is 100.9 ps against 50 ps, and flat timing misses hold
-  at the site boundaries by up to 73.6 ps.
-- Shift mode: the AXI reset and scan output budgets assume the AXI period of
-  func mode and fail by up to 657.5 ps. The func constraints also give the
-  scan inputs delays that no budget states.
-- DRC at the top: 43,119 V6 spacing markers in the grid's via arrays. The M6
-  to M7 connections need a wider cut pitch, which rebuilds the top from its
-  grid.
-- Three shared SRAMs and one partition record bank have their clocks outside
-  the planned advance (about 37 ps at FF against 45 ps), with hold met at
-  their inputs.
-- A mutant of a spare profile bit (bits 237:230, reserved for the planned
-  fill byte) survives at the top, since no output reads it until the planned
-  change.
-- The planned change of the fill rule has not been started.
+Since r6 the top has a clock structure by script (specification, section
+Clock trees), port registers placed at their pins, the grid's cut pitch for
+V6, shift budgets from each mode's clock ratio and the retimed reset in the
+middle of the north strip. Runs r7 to r9 stopped at global routing on causes
+that each following run removed (reset fan-out, an undersized clock gate, a
+gate whose tree spanned two regions). Run r10 reached global routing at
+-18.9 ps of setup with no overflow and was routing when this was written.
 
-`.ci/run` passed at commit 7275da5 from a fresh clone with an empty HOME in
-13 min 27 s, two make jobs of three threads each beside other runs.
+Open:
+
+- The top's whole sign-off on the new structure (run r10).
+- Flat timing on r6 and r7: u_pipe3 setup -17.9 ps at SS and hold at the top's
+  pointer and scan inputs, -27.0 ps at SS and -26.4 ps at FF.
+- The top's hold buffers: 3,300 to 3,505 at the tree stage in r7 to r10,
+  almost all between the partitions' header outputs and the header registers,
+  where OCV on the unshared clock path outweighs the partitions' 26 ps budget.
+- The ECO's top-level sign-off with the changed partition views, flat timing
+  on the ECO build, `make handoff` and release 1.0 are not done.
+
+`.ci/run` passed at commit e24e904 from a fresh clone with an empty HOME in
+12 min 25 s, two make jobs of two threads each beside other runs.
 
 ## Tools
 
@@ -126,6 +130,10 @@ The ASAP7 platform and its fakeram macros are read from
 | `make flow-encap_pipe` | the partition to GDS and its hand-off views |
 | `make handoff` | both levels to GDS and their views |
 | `make signoff` | both levels from a clean checkout, `signoff` at both levels and the project's own checks |
+| `make eco-function` | the fill-byte patch applied to a copy of the tree, with its bench and mutants |
+| `make eco-partition` | the fill-byte ECO on the routed partition, its GDS and views |
+| `make eco-signoff` | the ECO's sign-off, run from the patched copy |
+| `make clock-groups` | the top's register groups against the sites' registers at SS and FF |
 
 `make ci` runs `signoff run --only lock,design,bench,mutants` at both levels,
 the partition's flow through global placement, `signoff run --early` at both
