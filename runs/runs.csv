@@ -29,3 +29,4 @@ quinag_encap-r8,quinag_encap,cts,5.5,0.0,10.0,,,,cd8830c (3415 hold buffers),341
 quinag_encap-r8,quinag_encap,global_route,-63.3,-945.4,0.1,0,,,cd8830c (stopped: broadcast from the ICGx1-gated queue group),
 quinag_encap-r9,quinag_encap,cts,2.9,0.0,10.0,,,,34d75a6 (3458 hold buffers; groups within 14.5 ps),3458
 quinag_encap-r9,quinag_encap,global_route,-68.5,-831.1,-6.7,0,,,34d75a6 (stopped: queue gate's tree spans the west region and the sites),
+encap_pipe_eco-r1,encap_pipe,signoff,140.1,0.0,11.2,0,0,3900.7,cdb6d64 (SIGNOFF PASS; cell area 1.0142 of r8),3395

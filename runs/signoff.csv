@@ -36,3 +36,22 @@ quinag_encap,setup_slack_ns,-0.657541
 quinag_encap,synth_cells,11275
 quinag_encap,timed_endpoints,25350
 quinag_encap,wire_length_um,477962
+encap_pipe_eco,bench_cycles,6773
+encap_pipe_eco,bench_latency_max_cycles,7
+encap_pipe_eco,bench_latency_min_cycles,7
+encap_pipe_eco,bench_records_per_cycle,1
+encap_pipe_eco,bench_workload_end_ns,6747
+encap_pipe_eco,bench_workload_start_ns,4347
+encap_pipe_eco,cell_area_growth,1.0142
+encap_pipe_eco,cell_area_um2,3900.73
+encap_pipe_eco,core_area_um2,19229.7
+encap_pipe_eco,die_area_um2,19468.6
+encap_pipe_eco,excepted_endpoints,8
+encap_pipe_eco,exceptions,4
+encap_pipe_eco,hold_slack_ns,0.011208
+encap_pipe_eco,period_ns,1
+encap_pipe_eco,power_mw,24.9282
+encap_pipe_eco,setup_slack_ns,0.140133
+encap_pipe_eco,synth_cells,26210
+encap_pipe_eco,timed_endpoints,11658
+encap_pipe_eco,wire_length_um,334399
