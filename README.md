@@ -74,15 +74,15 @@ stopped at global routing, and run r10 was routing when this was written.
 | Flat timing, both levels | met at all four sites | not met: func setup -17.9 ps at SS (u_pipe3), hold -27.0 ps at SS and -26.4 ps at FF at top inputs; 0 partially annotated drivers | `make flat-timing` script of commit 1c7f180 on quinag_encap-r6 and encap_pipe-r7 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r8, quinag_encap-r6 |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch) | encap_pipe-r8, quinag_encap-r6, `make eco-function` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition 28 passed, record row missing; top OPEN | encap_pipe-r8, quinag_encap-r6 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top OPEN | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r6 |
 
 ## Status
 
 The design is not signed off. The partition passes `signoff` whole (run
 encap_pipe-r8), with minimum port budgets that cover the skew allowed between
 levels and scan chains ordered by clock leaf. The fill-byte ECO has been
-applied to that layout as a scripted stage and passes every check but the
-missing record row. The top's last whole sign-off is still that of run r6
+applied to that layout as a scripted stage and passes `signoff` whole from
+the patched tree (run encap_pipe_eco-r1). The top's last whole sign-off is still that of run r6
 (SIGNOFF OPEN), and its misses stand in signoff/pending.
 
 Since r6 the top has a clock structure by script (specification, section
