@@ -110,6 +110,19 @@ eco-signoff: eco-tree
 	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(PARTITION)_eco.toml -D eco=$(abspath $(ECO_OUT)) \
 		--out $(abspath $(ECO_OUT))/signoff
 
+# The top is not changed by the ECO. It is signed off again from the patched
+# tree with the changed partition's views and a GDS merged with them.
+.PHONY: eco-top eco-top-signoff
+
+eco-top:
+	$(MAKE) --no-print-directory -f flow/$(TOP)_eco.mk LEVEL=$(TOP) OUT_DIR=$(ECO_OUT)/$(TOP) ECO_OUT=$(ECO_OUT) \
+		$(ECO_OUT)/$(TOP)/final.gds
+
+eco-top-signoff: eco-tree
+	$(SIGNOFF) signoff/$(TOP)_eco.toml --only lock --out $(ECO_OUT)/$(TOP)-signoff-lock
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(TOP)_eco.toml -D top_build=$(abspath $(ECO_OUT))/$(TOP) \
+		-D pipe_views=$(abspath $(ECO_OUT))/$(PARTITION) -D base_top=$(abspath build/$(TOP)) --out $(abspath $(ECO_OUT))/$(TOP)-signoff
+
 # full build, partition first
 flow-$(PARTITION):
 	$(FLOW) LEVEL=$(PARTITION) final views
