@@ -30,3 +30,7 @@ quinag_encap-r8,quinag_encap,global_route,-63.3,-945.4,0.1,0,,,cd8830c (stopped:
 quinag_encap-r9,quinag_encap,cts,2.9,0.0,10.0,,,,34d75a6 (3458 hold buffers; groups within 14.5 ps),3458
 quinag_encap-r9,quinag_encap,global_route,-68.5,-831.1,-6.7,0,,,34d75a6 (stopped: queue gate's tree spans the west region and the sites),
 encap_pipe_eco-r1,encap_pipe,signoff,140.1,0.0,11.2,0,0,3900.7,cdb6d64 (SIGNOFF PASS; cell area 1.0142 of r8),3395
+quinag_encap-r10,quinag_encap,cts,2.4,0.0,10.0,,,,385ee39 (groups within 14 ps of the sites),3505
+quinag_encap-r10,quinag_encap,global_route,-18.9,-50.0,-41.0,0,,,385ee39,
+quinag_encap-r10,quinag_encap,route,3.2,0.0,-27.6,0,7,,206fedf (twenty router passes),
+quinag_encap-r10,quinag_encap,final,7.9,0.0,2.6,0,0,,206fedf (ECO: 471 hold buffers; flat timing PASS; clock-groups FAIL),3976

@@ -17,25 +17,6 @@ encap_pipe,setup_slack_ns,0.083506
 encap_pipe,synth_cells,26141
 encap_pipe,timed_endpoints,11594
 encap_pipe,wire_length_um,326868
-quinag_encap,bench_cycles,6773
-quinag_encap,bench_latency_max_cycles,7
-quinag_encap,bench_latency_min_cycles,7
-quinag_encap,bench_records_per_cycle,1
-quinag_encap,bench_workload_end_ns,6747
-quinag_encap,bench_workload_start_ns,4347
-quinag_encap,cell_area_um2,3218.75
-quinag_encap,core_area_um2,152261
-quinag_encap,die_area_um2,154086
-quinag_encap,excepted_endpoints,48
-quinag_encap,exceptions,4
-quinag_encap,hold_slack_ns,-0.027523
-quinag_encap,latency_spread_cycles,0
-quinag_encap,period_ns,1
-quinag_encap,power_mw,117.601
-quinag_encap,setup_slack_ns,-0.657541
-quinag_encap,synth_cells,11275
-quinag_encap,timed_endpoints,25350
-quinag_encap,wire_length_um,477962
 encap_pipe_eco,bench_cycles,6773
 encap_pipe_eco,bench_latency_max_cycles,7
 encap_pipe_eco,bench_latency_min_cycles,7
@@ -55,3 +36,22 @@ encap_pipe_eco,setup_slack_ns,0.140133
 encap_pipe_eco,synth_cells,26210
 encap_pipe_eco,timed_endpoints,11658
 encap_pipe_eco,wire_length_um,334399
+quinag_encap,bench_cycles,6773
+quinag_encap,bench_latency_max_cycles,7
+quinag_encap,bench_latency_min_cycles,7
+quinag_encap,bench_records_per_cycle,1
+quinag_encap,bench_workload_end_ns,6747
+quinag_encap,bench_workload_start_ns,4347
+quinag_encap,cell_area_um2,2938.91
+quinag_encap,core_area_um2,152261
+quinag_encap,die_area_um2,154086
+quinag_encap,excepted_endpoints,48
+quinag_encap,exceptions,4
+quinag_encap,hold_slack_ns,0.002609
+quinag_encap,latency_spread_cycles,0
+quinag_encap,period_ns,1
+quinag_encap,power_mw,117.333
+quinag_encap,setup_slack_ns,0.007873
+quinag_encap,synth_cells,11275
+quinag_encap,timed_endpoints,25362
+quinag_encap,wire_length_um,498547

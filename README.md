@@ -1,5 +1,12 @@
 # Quinag-ENCAP
 
+![quinag_encap, routed (run quinag_encap-r10)](runs/quinag_encap/quinag_encap-r10-final.png)
+
+The routed top of run quinag_encap-r10: the four partition sites in a row with
+12 um channels between them, the west region with the four shared SRAMs, and
+the monitor keep-out on the north edge above site 2. The routed partition of
+run encap_pipe-r7 is in runs/encap_pipe/encap_pipe-r7-final.png.
+
 Quinag-ENCAP is the compressed encapsulation-entry decoder for four egress
 pipes of a switch ASIC, built in ASAP7 for a 1.0 GHz core clock. Each pipe
 sends a record pointer (valid, update-slot flag, 10-bit granule address, 2-bit
@@ -13,13 +20,6 @@ crossbar. It is hardened once and placed four times (`u_pipe0` to `u_pipe3`,
 unmirrored). The top `quinag_encap` holds the AXI4-Lite register port, the
 slab allocator, the write broadcast, the readback shadows and the registered
 pipe ports.
-
-![quinag_encap, routed (run quinag_encap-r6)](runs/quinag_encap/quinag_encap-r6-final.png)
-
-The routed top of run quinag_encap-r6: the four partition sites in a row with
-12 um channels between them, the west region with the four shared SRAMs, and
-the monitor keep-out on the north edge above site 2. The routed partition of
-run encap_pipe-r7 is in runs/encap_pipe/encap_pipe-r7-final.png.
 
 The specification, the interface, the integration notes and the design review
 are in doc/. Run records are in runs/, with one line for each run in
@@ -44,7 +44,8 @@ The partition's figures come from run encap_pipe-r8 (commit 4783e9f,
 its sign-off on that layout (commit cdb6d64). The top's routed figures still
 come from run quinag_encap-r6 (commit 7275da5). Runs r7 to r9 of the top
 brought in the clock structure by script, the new grid and constraints and
-stopped at global routing, and run r10 was routing when this was written.
+stopped at global routing, and run r10 was routed to GDS; its whole sign-off
+was running when this was written.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -65,13 +66,15 @@ stopped at global routing, and run r10 was routing when this was written.
 | Top outline | about 2.2 wide per 1 high, at most 155,600 um2 | 582.336 x 264.600 um (2.20), 154,086.1 um2 | quinag_encap-r6 |
 | Channels between sites | at most 12 um | 11.66 um | quinag_encap-r6 |
 | Monitor keep-out | no cells, no M1 to M7 wires | no cells, blockages on M1 to M7 | quinag_encap-r6 |
-| Top register groups against the sites | within 20 ps at SS and FF | within 14.5 ps at the tree stage (r9); r6: up to 97 ps | quinag_encap-r9, `make clock-groups` on r6 |
-| Top setup, SS, global routing | slack 0 or more | -18.9 ps (r10; -123.7, -63.3, -68.5 in r7 to r9) | quinag_encap-r10 |
-| Top setup, routed | slack 0 or more | func -15.0 ps at SS, shift -657.5 ps at SS | quinag_encap-r6 |
-| Top hold, routed | slack 0 or more | -27.5 ps at FF on 98 endpoints | quinag_encap-r6 |
+| Top register groups against the sites | within 20 ps at SS and FF | within 14 ps at the tree stage; routed: 17 of 38 groups outside, south strip up to -57.5 ps at SS | quinag_encap-r10, `make clock-groups` |
+| Top setup and hold, routed (flow's report) | slack 0 or more | setup +7.9 ps at SS, hold +2.6 ps at SS and +10.0 ps at FF (global routing: -18.9 ps; r7 to r9: -123.7, -63.3, -68.5 ps) | quinag_encap-r10 |
+| Top setup, routed, sign-off | slack 0 or more | func -15.0 ps at SS, shift -657.5 ps at SS | quinag_encap-r6 |
+| Top hold, routed, sign-off | slack 0 or more | -27.5 ps at FF on 98 endpoints | quinag_encap-r6 |
+| Top hold buffers | fewer | 3,976 (r6: 8,505) | quinag_encap-r10 |
+| Top SRAM clock advance, routed | 70 to 120 ps at SS, 35 ps or more at FF | 8.7 to 56.7 ps at SS, 44.8 to 68.0 ps at FF | quinag_encap-r10 |
 | Top routing | M1 to M7, no violation | no router marker; 43,554 DRC markers, all V6 spacing | quinag_encap-r6 |
 | Top IR drop | 1.5% of the 2.5% | 1.05% at 117.6 mW | quinag_encap-r6 |
-| Flat timing, both levels | met at all four sites | not met: func setup -17.9 ps at SS (u_pipe3), hold -27.0 ps at SS and -26.4 ps at FF at top inputs; 0 partially annotated drivers | `make flat-timing` script of commit 1c7f180 on quinag_encap-r6 and encap_pipe-r7 |
+| Flat timing, both levels | met at all four sites | met: sites +62.5 ps setup at SS, +11.7 ps hold at FF; whole design +7.9 ps and +2.6 ps; 0 partially annotated drivers | `make flat-timing` on quinag_encap-r10 and encap_pipe-r8 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r8, quinag_encap-r6 |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch) | encap_pipe-r8, quinag_encap-r6, `make eco-function` |
 | Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top OPEN | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r6 |
@@ -90,14 +93,18 @@ Clock trees), port registers placed at their pins, the grid's cut pitch for
 V6, shift budgets from each mode's clock ratio and the retimed reset in the
 middle of the north strip. Runs r7 to r9 stopped at global routing on causes
 that each following run removed (reset fan-out, an undersized clock gate, a
-gate whose tree spanned two regions). Run r10 reached global routing at
--18.9 ps of setup with no overflow and was routing when this was written.
+gate whose tree spanned two regions). Run r10 was routed to GDS with +7.9 ps
+of setup at SS and no router marker, and flat timing passes on it at all four
+sites. Its register groups and SRAM clocks were balanced on placement
+estimates and drift on the routed wires (south strip up to 57.5 ps early,
+shadow SRAMs advanced only 8.7 ps at SS). The whole sign-off of r10 was
+running when this was written.
 
 Open:
 
 - The top's whole sign-off on the new structure (run r10).
-- Flat timing on r6 and r7: u_pipe3 setup -17.9 ps at SS and hold at the top's
-  pointer and scan inputs, -27.0 ps at SS and -26.4 ps at FF.
+- The clock-group check fails on r10's routed wires: the pads need sizing on
+  global-route or extracted parasitics, and the SRAM branches likewise.
 - The top's hold buffers: 3,300 to 3,505 at the tree stage in r7 to r10,
   almost all between the partitions' header outputs and the header registers,
   where OCV on the unshared clock path outweighs the partitions' 26 ps budget.
