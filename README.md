@@ -41,8 +41,8 @@ quinag_encap-r5):
 
 The partition's figures come from run encap_pipe-r8 (commit 4783e9f,
 `signoff run signoff/encap_pipe.toml --record`), the fill-byte ECO's from
-its sign-off on that layout (commit cdb6d64). The top's routed figures still
-come from run quinag_encap-r6 (commit 7275da5). Runs r7 to r9 of the top
+its sign-off on that layout (commit cdb6d64). The top's routed figures come
+from run quinag_encap-r10 (commit 206fedf, `signoff run signoff/quinag_encap.toml --record`). Runs r7 to r9 of the top
 brought in the clock structure by script, the new grid and constraints and
 stopped at global routing, and run r10 was routed to GDS and signed off
 (SIGNOFF OPEN once the stale pending rows are removed).
@@ -68,16 +68,16 @@ stopped at global routing, and run r10 was routed to GDS and signed off
 | Monitor keep-out | no cells, no M1 to M7 wires | no cells, blockages on M1 to M7 | quinag_encap-r6 |
 | Top register groups against the sites | within 20 ps at SS and FF | within 14 ps at the tree stage; routed: 17 of 38 groups outside, south strip up to -57.5 ps at SS | quinag_encap-r10, `make clock-groups` |
 | Top setup and hold, routed (flow's report) | slack 0 or more | setup +7.9 ps at SS, hold +2.6 ps at SS and +10.0 ps at FF (global routing: -18.9 ps; r7 to r9: -123.7, -63.3, -68.5 ps) | quinag_encap-r10 |
-| Top setup, routed, sign-off | slack 0 or more | func -15.0 ps at SS, shift -657.5 ps at SS | quinag_encap-r6 |
-| Top hold, routed, sign-off | slack 0 or more | -27.5 ps at FF on 98 endpoints | quinag_encap-r6 |
+| Top setup, routed, sign-off | slack 0 or more | func +7.9 ps at SS, shift +3,857 ps at SS (r6: -15.0 and -657.5 ps) | quinag_encap-r10 |
+| Top hold, routed, sign-off | slack 0 or more | +2.6 ps at SS, +9.9 ps at FF in both modes (r6: -27.5 ps at FF) | quinag_encap-r10 |
 | Top hold buffers | fewer | 3,976 (r6: 8,505) | quinag_encap-r10 |
 | Top SRAM clock advance, routed | 70 to 120 ps at SS, 35 ps or more at FF | 8.7 to 56.7 ps at SS, 44.8 to 68.0 ps at FF | quinag_encap-r10 |
-| Top routing | M1 to M7, no violation | no router marker; 43,554 DRC markers, all V6 spacing | quinag_encap-r6 |
-| Top IR drop | 1.5% of the 2.5% | 1.05% at 117.6 mW | quinag_encap-r6 |
+| Top routing | M1 to M7, no violation | no router marker, DRC passes (r6: 43,554 V6 spacing markers) | quinag_encap-r10 |
+| Top IR drop | 1.5% of the 2.5% | 1.14% at 117.3 mW | quinag_encap-r10 |
 | Flat timing, both levels | met at all four sites | met: sites +62.5 ps setup at SS, +11.7 ps hold at FF; whole design +7.9 ps and +2.6 ps; 0 partially annotated drivers | `make flat-timing` on quinag_encap-r10 and encap_pipe-r8 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r8, quinag_encap-r6 |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch) | encap_pipe-r8, quinag_encap-r6, `make eco-function` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top OPEN | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r6 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top OPEN (clocks, electrical) | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r10 |
 
 ## Status
 
