@@ -85,8 +85,10 @@ The design is not signed off. The partition passes `signoff` whole (run
 encap_pipe-r8), with minimum port budgets that cover the skew allowed between
 levels and scan chains ordered by clock leaf. The fill-byte ECO has been
 applied to that layout as a scripted stage and passes `signoff` whole from
-the patched tree (run encap_pipe_eco-r1). The top's last whole sign-off is still that of run r6
-(SIGNOFF OPEN), and its misses stand in signoff/pending.
+the patched tree (run encap_pipe_eco-r1). The top's whole sign-off of run
+r10 ended SIGNOFF FAIL only on three pending rows that nothing failed under
+any more (slack, sdc, DRC), which are now removed; its open misses stand in
+signoff/pending.
 
 Since r6 the top has a clock structure by script (specification, section
 Clock trees), port registers placed at their pins, the grid's cut pitch for
