@@ -116,8 +116,8 @@ Open:
 - The ECO's top-level sign-off with the changed partition views, flat timing
   on the ECO build, `make handoff` and release 1.0 are not done.
 
-`.ci/run` passed at commit e24e904 from a fresh clone with an empty HOME in
-12 min 25 s, two make jobs of two threads each beside other runs.
+`.ci/run` passed at commit 6b3acd6 from a fresh clone with an empty HOME in
+10 min 30 s, two make jobs of three threads each.
 
 ## Tools
 
