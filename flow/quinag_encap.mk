@@ -26,6 +26,7 @@ STAGE_TCL_global_place := flow/quinag_encap/global_place.tcl
 STAGE_TCL_scan_stitch := flow/quinag_encap/scan_stitch.tcl
 STAGE_TCL_cts := flow/quinag_encap/cts.tcl
 STAGE_SOURCES_cts += flow/quinag_encap/clock_structure.tcl
+STAGE_SOURCES_eco += flow/quinag_encap/clock_balance.tcl
 STAGE_TCL_global_route := flow/quinag_encap/global_route.tcl
 STAGE_TCL_route := flow/quinag_encap/route.tcl
 STAGE_TCL_eco := flow/quinag_encap/eco.tcl

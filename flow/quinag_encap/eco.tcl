@@ -1,9 +1,7 @@
-# The ECO stage of the top. It is the partition's stage (flow/eco.tcl) but
-# for the SRAM clock move: the top's SRAM branches carry delay buffers between
-# the feed and the buffer beside the SRAM, so the feed that moves is found by
-# walking back from the SRAM, and only taps near the SRAM are taken. The
-# partition keeps its own script unchanged, since a change there would
-# rebuild its signed-off layout.
+# The ECO stage of the top. It is the partition's stage (flow/eco.tcl) with
+# the top's clock balance on the extracted wires (clock_balance.tcl) ahead of
+# the repairs. The partition keeps its own script unchanged, since a change
+# there would rebuild its signed-off layout.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
 set ::clock_tree_built 1
@@ -28,75 +26,22 @@ proc cell_states {} {
 }
 set before [cell_states]
 
-# Only repairs that add or resize cells are allowed. A removed buffer, a
-# swapped pin or a cloned gate would leave wires on nets whose pins the
-# script cannot find again.
+# The repairs may only add or resize cells. A removed buffer, a swapped pin
+# or a cloned gate would leave wires on nets whose pins the script cannot
+# find again. The clock balance removes pads too, and names the nets that
+# it leaves.
 global_route -start_incremental
-
-# The tree stage set the SRAM clock advance on estimated wires. An SRAM whose
-# advance on the routed wires breaks the rule (70 to 120 ps at SS, and 35 ps
-# or more at FF) moves its feed buffer to the tap that restores it. The feed
-# wire is modelled at 0.2 ps per um at SS and 0.1 ps at FF.
 report_sram_clocks core_clk $::env(OUT_DIR)/reports/eco_sram_clocks_routed.rpt
-set wire_delay {slow 0.2 fast 0.1}
-set taps [clock_taps core_clk]
-set moved {}
-set stale_nets {}
-dict for {name corners} [sram_clock_advance core_clk] {
-  set advance [dict map {corner figures} $corners {lindex $figures 2}]
-  if {[dict get $advance slow] >= 70 && [dict get $advance slow] <= 120 && [dict get $advance fast] >= 35} continue
-  # The tree stage's delay buffers of a branch sit between its feed and the
-  # buffer beside the SRAM, so the feed is found by walking back to it, and
-  # the whole branch moves with it.
-  set sram_pin [[$block findInst $name] findITerm clk]
-  set feed [[[$sram_pin getNet] getFirstOutput] getInst]
-  set branch [list [$feed getName]]
-  for {set steps 0} {![string match sram_clock_feed_* [$feed getName]]} {incr steps} {
-    set driver [[[$feed findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || $steps > 60} {
-      error "no feed buffer found on the clock branch of $name"
-    }
-    set feed [$driver getInst]
-    lappend branch [$feed getName]
-  }
-  set tap_net [[$feed findITerm A] getNet]
-  lassign [lsearch -inline -index 0 $taps $tap_net] old_net old_arrivals old_x old_y
-  lassign [$sram_pin getAvgXY] found x y
-  set old_distance [expr {double(abs($old_x - $x) + abs($old_y - $y)) / [$block getDbUnitsPerMicron]}]
-  set best ""
-  set best_cost 1e30
-  foreach tap $taps {
-    lassign $tap net arrivals tap_x tap_y
-    set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / [$block getDbUnitsPerMicron]}]
 
-    # a tap on the branch itself would close a loop
-    if {[[[$net getFirstOutput] getInst] getName] in $branch} continue
-
-    # The linear wire model holds only over short feeds. A tap 420 um away
-    # came out 365 ps later than modelled (run quinag_encap-r5).
-    if {$distance > 60.0 && $net ne $tap_net} continue
-    set predicted [dict map {corner ps} $advance {
-      expr {$ps + [dict get $old_arrivals $corner] - [dict get $arrivals $corner]
-        - [dict get $wire_delay $corner] * ($distance - $old_distance)}
-    }]
-    set cost [expr {abs([dict get $predicted slow] - 90) + 4 * max(0, 50 - [dict get $predicted fast])}]
-    if {$cost < $best_cost} {
-      set best [list $tap $predicted]
-      set best_cost $cost
-    }
-  }
-  lassign $best tap predicted
-  if {[lindex $tap 0] eq $tap_net} continue
-  lappend stale_nets $tap_net
-  [$feed findITerm A] disconnect
-  [$feed findITerm A] connect [lindex $tap 0]
-  $feed setLocation {*}[row_point_near [lindex $tap 2] [lindex $tap 3]]
-  lappend moved [$feed getName]
-  puts [format "eco: %s clock from %s, advance %.1f/%.1f ps expected at SS/FF" \
-    $name [[lindex $tap 0] getName] [dict get $predicted slow] [dict get $predicted fast]]
-}
+# The tree stage sized the clock pads and SRAM branches on estimated wires;
+# they are set again here on the extracted ones.
+set ::balance_tag $::env(PRIMARY_TAG)
+source $::env(FLOW_DIR)/quinag_encap/clock_balance.tcl
+balance_clocks $::env(OUT_DIR)/reports/eco_clock_balance.rpt
+report_sram_clocks core_clk $::env(OUT_DIR)/reports/eco_sram_clocks_balanced.rpt
 
 repair_design
+balance_electrical $::env(OUT_DIR)/reports/eco_electrical_split.rpt
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
@@ -106,7 +51,6 @@ dict for {name state} [cell_states] {
     lappend changed $name
   }
 }
-set changed [concat $changed $moved]
 puts "eco: [llength $changed] cells added, resized or moved"
 
 if {[llength $changed]} {
@@ -134,8 +78,11 @@ if {[llength $changed]} {
       dict set nets [$net getName] $net
     }
   }
-  foreach net $stale_nets {
-    dict set nets [$net getName] $net
+  foreach name $::balance_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
   }
   dict for {name net} $nets {
     set wire [$net getWire]
