@@ -13,7 +13,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
 .PHONY: all ci function function-partition function-top place-partition synth-top early checks test signoff signoff-partition signoff-top \
-	floorplan-checks scan-shift flat-timing clock-groups fourstate handoff $(addprefix flow-,$(LEVELS)) clean
+	floorplan-checks scan-shift flat-timing flat-timing-eco clock-groups fourstate handoff $(addprefix flow-,$(LEVELS)) clean
 
 all: handoff
 
@@ -95,7 +95,7 @@ ECO_BASE ?= build/$(PARTITION)
 
 .PHONY: eco-partition eco-signoff
 
-eco-partition: eco-synth
+eco-partition: eco-synth flow-$(PARTITION)
 	$(MAKE) --no-print-directory -f flow/$(PARTITION)_eco.mk LEVEL=$(PARTITION) OUT_DIR=$(ECO_OUT)/$(PARTITION) \
 		ECO_BASE=$(ECO_BASE) final views
 
@@ -114,9 +114,9 @@ eco-signoff: eco-tree
 # tree with the changed partition's views and a GDS merged with them.
 .PHONY: eco-top eco-top-signoff
 
-eco-top:
+eco-top: eco-partition flow-$(TOP)
 	$(MAKE) --no-print-directory -f flow/$(TOP)_eco.mk LEVEL=$(TOP) OUT_DIR=$(ECO_OUT)/$(TOP) ECO_OUT=$(ECO_OUT) \
-		$(ECO_OUT)/$(TOP)/final.gds
+		$(ECO_OUT)/$(TOP)/final.gds views
 
 eco-top-signoff: eco-tree
 	$(SIGNOFF) signoff/$(TOP)_eco.toml --only lock --out $(ECO_OUT)/$(TOP)-signoff-lock
@@ -130,10 +130,38 @@ flow-$(PARTITION):
 flow-$(TOP): flow-$(PARTITION)
 	$(FLOW) LEVEL=$(TOP) final views
 
-handoff: flow-$(TOP)
+# Hand-off: the views of both levels, for the baseline and the fill-byte ECO,
+# in one folder (HANDOFF), with the ECO's routed partition database. The
+# partition's budgets are written out as one SDC a mode, with the shared file
+# that the mode's SDC sources spliced in.
+HANDOFF ?= build/handoff
+HANDOFF_VIEWS = final.gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v \
+	$(1)_slow.spef $(1)_typical.spef $(1)_fast.spef
+
+handoff: flow-$(TOP) eco-top
+	rm -rf $(HANDOFF)
+	for release in baseline eco; do \
+		for level in $(PARTITION) $(TOP); do \
+			if [ $$release = baseline ]; then source=build/$$level; else source=$(ECO_OUT)/$$level; fi; \
+			mkdir -p $(HANDOFF)/$$release/$$level; \
+			for view in $(call HANDOFF_VIEWS,$$level); do \
+				cp $$source/$$view $(HANDOFF)/$$release/$$level/ || exit 1; \
+			done; \
+			cp constraints/$${level}_*.sdc $(HANDOFF)/$$release/$$level/ || exit 1; \
+		done; \
+		for mode in func shift; do \
+			{ echo "# Budgets of $(PARTITION) in $$mode mode, written by make handoff from"; \
+			  echo "# constraints/$(PARTITION)_$$mode.sdc and constraints/$(PARTITION)_common.sdc."; \
+			  sed -e '/^source constraints\/$(PARTITION)_common.sdc/{r constraints/$(PARTITION)_common.sdc' -e 'd}' \
+				constraints/$(PARTITION)_$$mode.sdc; } > $(HANDOFF)/$$release/$(PARTITION)/$(PARTITION)_budgets_$$mode.sdc || exit 1; \
+		done; \
+	done
+	cp $(ECO_OUT)/$(PARTITION)/final.odb $(HANDOFF)/eco/$(PARTITION)/$(PARTITION)_eco.odb
+	@echo "hand-off views in $(HANDOFF)"
 
 # every step runs even after a failure, and the target fails at the end if any step did
-SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks scan-shift flat-timing clock-groups fourstate
+SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks scan-shift flat-timing clock-groups fourstate \
+	eco-signoff eco-top-signoff flat-timing-eco
 
 signoff: handoff
 	@failed=""; \
@@ -166,8 +194,11 @@ scan-shift:
 
 # flat timing, one mode and corner a session; the netlist and parasitics of a
 # level ($(1)) at a corner ($(2)) may also be taken from a sign-off run's folder
-FLAT_NETLIST = build/$(1)/final.v
-FLAT_SPEF = build/$(1)/final.spef
+FLAT_PIPE ?= build/$(PARTITION)
+FLAT_TOP ?= build/$(TOP)
+FLAT_OUT ?= build/flat
+FLAT_NETLIST = $(if $(filter $(PARTITION),$(1)),$(FLAT_PIPE),$(FLAT_TOP))/final.v
+FLAT_SPEF = $(if $(filter $(PARTITION),$(1)),$(FLAT_PIPE),$(FLAT_TOP))/final.spef
 FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 FLAT_MACROS := fakeram7_256x256 fakeram7_64x256 fakeram7_256x32 fakeram_256x64
 
@@ -176,14 +207,19 @@ flat-timing: $(addprefix flat-,$(FLAT_SESSIONS))
 flat-%: mode = $(word 1,$(subst -, ,$*))
 flat-%: corner = $(word 2,$(subst -, ,$*))
 flat-%:
-	@mkdir -p build/flat
+	@mkdir -p $(FLAT_OUT)
 	MODE=$(mode) CORNER=$(corner) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP=$(TOP) FLAT_MACROS="$(FLAT_MACROS)" \
-	FLAT_SITES="u_pipe0 u_pipe1 u_pipe2 u_pipe3" FLAT_SDC=constraints/$(TOP)_$(mode).sdc FLAT_REPORT=build/flat/$*.rpt \
+	FLAT_SITES="u_pipe0 u_pipe1 u_pipe2 u_pipe3" FLAT_SDC=constraints/$(TOP)_$(mode).sdc FLAT_REPORT=$(FLAT_OUT)/$*.rpt \
 	TOP_NETLIST=$(call FLAT_NETLIST,$(TOP),$(corner)) PIPE_NETLIST=$(call FLAT_NETLIST,$(PARTITION),$(corner)) \
 	TOP_SPEF=$(call FLAT_SPEF,$(TOP),$(corner)) PIPE_SPEF=$(call FLAT_SPEF,$(PARTITION),$(corner)) \
-	sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > build/flat/$*.log 2>&1 \
-		|| { cat build/flat/$*.rpt; exit 1; }
-	cat build/flat/$*.rpt
+	sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 \
+		|| { cat $(FLAT_OUT)/$*.rpt; exit 1; }
+	cat $(FLAT_OUT)/$*.rpt
+
+# flat timing of the ECO build: the changed partition in the top
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_PIPE=$(ECO_OUT)/$(PARTITION) FLAT_TOP=$(ECO_OUT)/$(TOP) \
+		FLAT_OUT=$(ECO_OUT)/flat
 
 # the top's register groups against the sites' registers, at SS and FF
 clock-groups:

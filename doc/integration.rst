@@ -131,22 +131,32 @@ timing of the top with the extracted parasitics of both levels checks them.
      - Budget
    * - ``ptr_*``, ``wr_*``
      - func
-     - 0.30 ns input delay (max), 0 ns (min), on ``core_clk``
+     - 0.30 ns input delay (max), -6 ps (min), on ``core_clk``
    * - ``hdr_*``
      - func
-     - 0.30 ns output delay (max), 0 ns (min), 10 fF load
+     - 0.30 ns output delay (max), -26 ps (min), 10 fF load
    * - ``core_rst_n``
      - func, shift
-     - 50% of the clock period (0.50 ns in func, 5.0 ns in shift)
+     - 50% of the clock period (0.50 ns in func, 5.0 ns in shift) (max), -6 ps (min)
    * - ``scan_in``, ``scan_out``
-     - shift
-     - 5.0 ns input and output delay
+     - func, shift
+     - 50% of the clock period (max), -6 ps in and -26 ps out (min); setup in shift only
    * - ``scan_en``
      - func, shift
      - Constant, low in func and high in shift
    * - Every input and output
      - all
      - Driven by ``BUFx4_ASAP7_75t_R``, 4 fF load unless stated above
+
+The delays count from the mean clock arrival at the partition's registers
+(``at_mean_arrival`` of the sign-off tool's SDC helpers), so that the outside
+launch and capture sit where the top's clock plan puts its boundary registers.
+The minimum budgets cover the 20 ps that the top's clock plan allows between a
+site's registers and the top's boundary registers, plus 6 ps by which flat
+timing reads hold worse than the block alone; an input also counts the top
+flop's least clock-to-output, 20 ps at FF (specification, section Partition
+budgets). ``make handoff`` writes these budgets as one SDC a mode,
+``encap_pipe_budgets_func.sdc`` and ``encap_pipe_budgets_shift.sdc``.
 
 The top's port budgets, the clock uncertainty and the derates are given in the
 specification, section Budgets.
@@ -176,31 +186,54 @@ partition draws its own workload power at its M6 pins, and each SRAM counts
 Deliverables
 ------------
 
-``make`` writes all views of a level into ``build/<level>/`` (``LEVEL`` set to
-``encap_pipe`` or ``quinag_encap``). The ``final`` target writes the GDS and
-the ``views`` target writes the others.
+``make handoff`` builds both levels, the fill-byte ECO of the partition and
+the top signed off again with it, and copies their views into
+``build/handoff``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 35 65
+
+   * - Folder
+     - Content
+   * - ``baseline/encap_pipe``
+     - The partition as signed off before the ECO
+   * - ``baseline/quinag_encap``
+     - The top with four baseline partitions
+   * - ``eco/encap_pipe``
+     - The partition after the fill-byte ECO, and its routed database ``encap_pipe_eco.odb``
+   * - ``eco/quinag_encap``
+     - The top's routed database unchanged, its GDS merged with the changed partition, and its views timed with the changed partition's
+
+Each level's folder holds these views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
    * - View
      - Content
-   * - GDS
-     - Layout with the kit's cells and the fakeram macros merged in
-   * - LEF
+   * - ``final.gds``
+     - Layout with the kit's cells and the fakeram macros merged in (the top's with the partition's too)
+   * - ``<level>.lef``
      - Abstract with pins, obstructions and the M6 (partition) or M9 (top) power pins
-   * - Liberty
-     - Timing model, one file per corner (SS and FF)
-   * - Netlist
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing model at SS, TT and FF, each written in a session of its own from an SDC without the port driving cell
+   * - ``<level>.v``
      - Routed Verilog netlist with the scan chains stitched
-   * - SPEF
+   * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Extracted parasitics, one file per corner
-   * - SDC
+   * - ``<level>_common.sdc``, ``_func.sdc``, ``_shift.sdc``
      - Constraints of the ``func`` and ``shift`` modes
+   * - ``encap_pipe_budgets_func.sdc``, ``_shift.sdc``
+     - The partition's budgets, one self-contained SDC a mode
 
-The partition views are built first, since the top reads the partition's LEF,
-Liberty and GDS. The top is signed off by flat timing with both levels'
-netlists and SPEF, not by the partition's Liberty model. The ECO on the
-partition master keeps the outline, the pins and the four sites, and it
-delivers the same set of views for the changed partition and the retimed top.
+Each view comes from the flow's stages: the GDS from the ``final`` stage, the
+abstract, timing models, netlist and parasitics from the ``views`` stage, one
+corner a session. The ECO partition is built by a scripted stage on a copy of
+the baseline's routed database (``make eco-partition``); the ECO top keeps
+the baseline top's routed database and is merged and modelled again with the
+changed partition (``make eco-top``). The partition views are built first,
+since the top reads the partition's LEF, Liberty and GDS. The top is signed off
+by flat timing with both levels' netlists and SPEF, not by the partition's
+Liberty model.

@@ -1,21 +1,23 @@
 # The ECO stage of the top. It is the partition's stage (flow/eco.tcl) with
 # the top's clock balance on the extracted wires (clock_balance.tcl) ahead of
-# the repairs. The partition keeps its own script unchanged, since a change
-# there would rebuild its signed-off layout.
+# the repairs, in two rounds. The partition keeps its own script unchanged,
+# since a change there would rebuild its signed-off layout.
+#
+# The first round reads the route stage's parasitics. Its new pads and hold
+# buffers have no wires while it repairs, and in run quinag_encap-r11 the
+# registers came out about 20 ps later than it expected, which left hold at
+# -23.6 ps at SS on scan paths between clock units. The second round extracts
+# the first round's wires and balances and repairs again on them.
+set eco_script [file normalize [info script]]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
 set ::clock_tree_built 1
-load_stage $::env(OUT_DIR)/route.odb
+load_stage $::env(OUT_DIR)/[expr {$round == 1 ? "route.odb" : "eco1.odb"}]
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
-
-# timing on the routed wires, extracted in the route stage
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OUT_DIR)/route.spef
-}
-report_stage eco_routed
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $::env(OUT_DIR)/reports/eco_routed_electrical.rpt
+set ::balance_tag $::env(PRIMARY_TAG)
+source $::env(FLOW_DIR)/quinag_encap/clock_balance.tcl
 
 proc cell_states {} {
   set states {}
@@ -24,36 +26,48 @@ proc cell_states {} {
   }
   return $states
 }
-set before [cell_states]
 
-# The repairs may only add or resize cells. A removed buffer, a swapped pin
-# or a cloned gate would leave wires on nets whose pins the script cannot
-# find again. The clock balance removes pads too, and names the nets that
-# it leaves.
-global_route -start_incremental
-report_sram_clocks core_clk $::env(OUT_DIR)/reports/eco_sram_clocks_routed.rpt
-
-# The tree stage sized the clock pads and SRAM branches on estimated wires;
-# they are set again here on the extracted ones.
-set ::balance_tag $::env(PRIMARY_TAG)
-source $::env(FLOW_DIR)/quinag_encap/clock_balance.tcl
-balance_clocks $::env(OUT_DIR)/reports/eco_clock_balance.rpt
-report_sram_clocks core_clk $::env(OUT_DIR)/reports/eco_sram_clocks_balanced.rpt
-
-repair_design
-balance_electrical $::env(OUT_DIR)/reports/eco_electrical_split.rpt
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-
-set changed {}
-dict for {name state} [cell_states] {
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]} {
-    lappend changed $name
+proc eco_round {round spef} {
+  set block [ord::get_db_block]
+  set reports $::env(OUT_DIR)/reports
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
-}
-puts "eco: [llength $changed] cells added, resized or moved"
+  report_stage eco_routed$round
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_routed${round}_electrical.rpt
+  set before [cell_states]
 
-if {[llength $changed]} {
+  # The repairs may only add or resize cells. A removed buffer, a swapped pin
+  # or a cloned gate would leave wires on nets whose pins the script cannot
+  # find again. The clock balance removes pads too, and names the nets that
+  # it leaves.
+  global_route -start_incremental
+  report_sram_clocks core_clk $reports/eco_sram_clocks_routed$round.rpt
+
+  # The tree stage sized the clock pads and SRAM branches on estimated wires;
+  # they are set again here on the extracted ones.
+  set ::balance_nets {}
+  balance_clocks $reports/eco_clock_balance$round.rpt
+  report_sram_clocks core_clk $reports/eco_sram_clocks_balanced$round.rpt
+
+  repair_design
+  balance_electrical $reports/eco_electrical_split$round.rpt
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+  set changed {}
+  dict for {name state} [cell_states] {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+      lappend changed $name
+    }
+  }
+  puts "eco round $round: [llength $changed] cells added or resized"
+
+  if {![llength $changed] && ![llength $::balance_nets]} {
+    global_route -end_incremental
+    return
+  }
+
   # only the new and resized cells move
   set locked {}
   foreach inst [$block getInsts] {
@@ -90,15 +104,24 @@ if {[llength $changed]} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $nets] nets routed again"
+  puts "eco round $round: [dict size $nets] nets routed again"
   global_route -end_incremental -allow_congestion
   global_connect
 
-  detailed_route -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-} else {
-  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc$round.rpt -droute_end_iter 64 -verbose 1
 }
 
-check_supplies
-write_db $::env(OUT_DIR)/eco.odb
+if {$round == 1} {
+  eco_round 1 $::env(OUT_DIR)/route.spef
+  write_db $::env(OUT_DIR)/eco1.odb
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(OUT_DIR)/eco1.spef
+
+  # The second round takes a session of its own, since extraction drops the
+  # router's patches from the database in memory (flow/final.tcl).
+  exec env ECO_ROUND=2 [info nameofexecutable] -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
+} else {
+  eco_round 2 $::env(OUT_DIR)/eco1.spef
+  check_supplies
+  write_db $::env(OUT_DIR)/eco.odb
+}
