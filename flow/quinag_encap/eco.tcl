@@ -1,19 +1,20 @@
 # The ECO stage of the top. It is the partition's stage (flow/eco.tcl) with
 # the top's clock balance on the extracted wires (clock_balance.tcl) ahead of
-# the repairs, in two rounds. The partition keeps its own script unchanged,
+# the repairs, in three rounds. The partition keeps its own script unchanged,
 # since a change there would rebuild its signed-off layout.
 #
 # The first round reads the route stage's parasitics. Its new pads and hold
 # buffers have no wires while it repairs, and in run quinag_encap-r11 the
 # registers came out about 20 ps later than it expected, which left hold at
 # -23.6 ps at SS on scan paths between clock units. The second round extracts
-# the first round's wires and balances and repairs again on them.
-set eco_script [file normalize [info script]]
+# the first round's wires and balances and repairs again on them, and the
+# third repairs only, on the second round's wires.
+set ::eco_script [file normalize [info script]]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
 set ::clock_tree_built 1
-load_stage $::env(OUT_DIR)/[expr {$round == 1 ? "route.odb" : "eco1.odb"}]
+load_stage $::env(OUT_DIR)/[expr {$round == 1 ? "route.odb" : "eco[expr {$round - 1}].odb"}]
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set ::balance_tag $::env(PRIMARY_TAG)
@@ -27,7 +28,7 @@ proc cell_states {} {
   return $states
 }
 
-proc eco_round {round spef} {
+proc eco_round {round spef {balance 1}} {
   set block [ord::get_db_block]
   set reports $::env(OUT_DIR)/reports
   foreach corner {slow fast} {
@@ -47,8 +48,10 @@ proc eco_round {round spef} {
   # The tree stage sized the clock pads and SRAM branches on estimated wires;
   # they are set again here on the extracted ones.
   set ::balance_nets {}
-  balance_clocks $reports/eco_clock_balance$round.rpt
-  report_sram_clocks core_clk $reports/eco_sram_clocks_balanced$round.rpt
+  if {$balance} {
+    balance_clocks $reports/eco_clock_balance$round.rpt
+    report_sram_clocks core_clk $reports/eco_sram_clocks_balanced$round.rpt
+  }
 
   repair_design
   balance_electrical $reports/eco_electrical_split$round.rpt
@@ -111,17 +114,28 @@ proc eco_round {round spef} {
   detailed_route -output_drc $reports/eco_drc$round.rpt -droute_end_iter 64 -verbose 1
 }
 
+# The rounds run one a session, since extraction drops the router's patches
+# from the database in memory (flow/final.tcl). Each but the last writes its
+# database and parasitics and starts the next.
+proc eco_next {round} {
+  write_db $::env(OUT_DIR)/eco$round.odb
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(OUT_DIR)/eco$round.spef
+  exec env ECO_ROUND=[expr {$round + 1}] [info nameofexecutable] -no_init -no_splash -exit $::eco_script >@ stdout 2>@ stderr
+}
+
 if {$round == 1} {
   eco_round 1 $::env(OUT_DIR)/route.spef
-  write_db $::env(OUT_DIR)/eco1.odb
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(OUT_DIR)/eco1.spef
-
-  # The second round takes a session of its own, since extraction drops the
-  # router's patches from the database in memory (flow/final.tcl).
-  exec env ECO_ROUND=2 [info nameofexecutable] -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
-} else {
+  eco_next 1
+} elseif {$round == 2} {
   eco_round 2 $::env(OUT_DIR)/eco1.spef
+  eco_next 2
+} else {
+  # The second round's pads and splits move clocks again, so the last round
+  # repairs only, on the second round's extracted wires. In run
+  # quinag_encap-r11 the second round left hold at -15.0 ps at FF on a scan
+  # path between two clock units.
+  eco_round 3 $::env(OUT_DIR)/eco2.spef 0
   check_supplies
   write_db $::env(OUT_DIR)/eco.odb
 }
