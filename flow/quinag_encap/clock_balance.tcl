@@ -498,14 +498,18 @@ proc balance_slew_violators {file} {
   return $pins
 }
 
-proc balance_clocks {report_file} {
+# With split 0, only pads are set. A split buffer's new wires are unknown
+# until they are extracted, while a pad sits beside the pin that it feeds.
+proc balance_clocks {report_file {split 1}} {
   set report [open $report_file w]
   set step [balance_pad_delay]
   puts $report [format "one delay buffer: %.1f ps at SS, %.1f ps at FF (median of the tree stage's pads)" \
     [dict get $step slow] [dict get $step fast]]
 
   # slew first, since the split buffers move their loads' arrival
-  balance_far_loads 55.0 [balance_clock_pins] $report
+  if {$split} {
+    balance_far_loads 55.0 [balance_clock_pins] $report
+  }
 
   balance_sites $step $report
   set target [balance_target]

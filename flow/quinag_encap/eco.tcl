@@ -8,7 +8,7 @@
 # registers came out about 20 ps later than it expected, which left hold at
 # -23.6 ps at SS on scan paths between clock units. The second round extracts
 # the first round's wires and balances and repairs again on them, and the
-# third repairs only, on the second round's wires.
+# third sets pads only and repairs, on the second round's wires.
 set ::eco_script [file normalize [info script]]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 source $::env(FLOW_DIR)/load.tcl
@@ -28,7 +28,8 @@ proc cell_states {} {
   return $states
 }
 
-proc eco_round {round spef {balance 1}} {
+# balance: all (pads and split buffers), pads, or none
+proc eco_round {round spef balance} {
   set block [ord::get_db_block]
   set reports $::env(OUT_DIR)/reports
   foreach corner {slow fast} {
@@ -48,8 +49,8 @@ proc eco_round {round spef {balance 1}} {
   # The tree stage sized the clock pads and SRAM branches on estimated wires;
   # they are set again here on the extracted ones.
   set ::balance_nets {}
-  if {$balance} {
-    balance_clocks $reports/eco_clock_balance$round.rpt
+  if {$balance ne "none"} {
+    balance_clocks $reports/eco_clock_balance$round.rpt [expr {$balance eq "all"}]
     report_sram_clocks core_clk $reports/eco_sram_clocks_balanced$round.rpt
   }
 
@@ -125,17 +126,18 @@ proc eco_next {round} {
 }
 
 if {$round == 1} {
-  eco_round 1 $::env(OUT_DIR)/route.spef
+  eco_round 1 $::env(OUT_DIR)/route.spef all
   eco_next 1
 } elseif {$round == 2} {
-  eco_round 2 $::env(OUT_DIR)/eco1.spef
+  eco_round 2 $::env(OUT_DIR)/eco1.spef all
   eco_next 2
 } else {
-  # The second round's pads and splits move clocks again, so the last round
-  # repairs only, on the second round's extracted wires. In run
-  # quinag_encap-r11 the second round left hold at -15.0 ps at FF on a scan
-  # path between two clock units.
-  eco_round 3 $::env(OUT_DIR)/eco2.spef 0
+  # The second round's split buffers had no wires while it balanced, and in
+  # run quinag_encap-r11 two north gated groups came out 40.0 and 52.7 ps late
+  # at SS, with hold at -15.0 ps at FF on a scan path between clock units. The
+  # last round sets pads only, whose wires are short, and repairs, on the
+  # second round's extracted wires.
+  eco_round 3 $::env(OUT_DIR)/eco2.spef pads
   check_supplies
   write_db $::env(OUT_DIR)/eco.odb
 }
