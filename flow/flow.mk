@@ -145,7 +145,9 @@ $(STAMPS)/$(1): $(OUT_DIR)/$(stage_input_$(1)).odb FORCE
 $(OUT_DIR)/$(1).odb: $(STAMPS)/$(1)
 	$$(call openroad,$$(STAGE_TCL_$(1)),$(1))
 endef
-$(foreach stage,scan_swap global_place scan_stitch resize place cts global_route route eco final,$(eval $(call stage_rule,$(stage))))
+# a build that copies a stage's database instead (the top's ECO) lists it in SKIP_STAGES
+SKIP_STAGES ?=
+$(foreach stage,$(filter-out $(SKIP_STAGES),scan_swap global_place scan_stitch resize place cts global_route route eco final),$(eval $(call stage_rule,$(stage))))
 
 # optional checks of a level on its placed database
 ifneq ($(PLACE_CHECK_TCL),)

@@ -5,6 +5,10 @@ TOP_BASE ?= build/quinag_encap
 ECO_OUT ?= build/eco
 PIPE_VIEWS := $(ECO_OUT)/encap_pipe
 
+# The final database is the baseline's, copied below, so no stage upstream of
+# the GDS and views runs here.
+SKIP_STAGES := final
+
 include flow/flow.mk
 
 $(OUT_DIR)/final.odb: $(TOP_BASE)/final.odb $(TOP_BASE)/final.def

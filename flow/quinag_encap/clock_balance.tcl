@@ -500,7 +500,7 @@ proc balance_slew_violators {file} {
 
 # With split 0, only pads are set. A split buffer's new wires are unknown
 # until they are extracted, while a pad sits beside the pin that it feeds.
-proc balance_clocks {report_file {split 1}} {
+proc balance_clocks {report_file {split 1} {cluster 0}} {
   set report [open $report_file w]
   set step [balance_pad_delay]
   puts $report [format "one delay buffer: %.1f ps at SS, %.1f ps at FF (median of the tree stage's pads)" \
@@ -509,6 +509,9 @@ proc balance_clocks {report_file {split 1}} {
   # slew first, since the split buffers move their loads' arrival
   if {$split} {
     balance_far_loads 55.0 [balance_clock_pins] $report
+  }
+  if {$cluster} {
+    balance_cluster_leaves 55.0 $report
   }
 
   balance_sites $step $report
@@ -534,4 +537,90 @@ proc balance_electrical {report_file} {
   balance_far_loads 300.0 $violators $report
   close $report
   puts [exec cat $report_file]
+}
+
+# Clock leaves whose sinks lie far apart. A clock pin whose slew at SS is over
+# the limit sits on a leaf that spans up to 140 um (run quinag_encap-r11, where
+# a split buffer halfway had taken the whole leaf and made it worse). Its
+# sinks are grouped by place, every group more than 15 um from the driver gets
+# a buffer at its centre, and the driver is upsized to drive the long wires
+# to them.
+proc balance_cluster_leaves {limit report} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cluster_master BUFx8_ASAP7_75t_$::balance_tag
+  set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::balance_tag]
+  set nets {}
+  foreach pin [balance_clock_pins] {
+    if {[balance_slew $pin] <= $limit} continue
+    set net [[balance_iterm $pin] getNet]
+    dict set nets [$net getName] $net
+  }
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net $name has no driving cell"
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    # greedy groups: a load joins the first group whose first load is
+    # within 12 um, or starts one
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set placed 0
+      set index 0
+      foreach group $groups {
+        lassign [lindex $group 0] seed_x seed_y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= 12 * $dbu} {
+          lset groups $index [concat $group [list [list $x $y $iterm]]]
+          set placed 1
+          break
+        }
+        incr index
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y $iterm]]
+      }
+    }
+    set moved 0
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      set far 0
+      foreach load $group {
+        lassign $load x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 15 * $dbu} {
+          set far 1
+        }
+      }
+      if {!$far} continue
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set pins [lmap load $group {
+        set iterm [lindex $load 2]
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      incr ::balance_count
+      insert_buffer -buffer_cell $cluster_master -load_pins $pins \
+        -location [list [balance_microns $x] [balance_microns $y]] \
+        -buffer_name balance_leaf_$::balance_count -net_name balance_leaf_net_$::balance_count
+      set output [[lindex $group 0 2] getNet]
+      $output setSigType CLOCK
+      balance_touch $output
+      incr moved
+    }
+    if {$moved} {
+      set inst [$driver getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne [$driver_master getName]} {
+        $inst swapMaster $driver_master
+      }
+      balance_touch $net
+    }
+    puts $report [format "leaf %s: %d groups, %d with a buffer of their own, driver %s" $name [llength $groups] $moved \
+      [[[$driver getInst] getMaster] getName]]
+  }
 }

@@ -1,14 +1,16 @@
 # The ECO stage of the top. It is the partition's stage (flow/eco.tcl) with
 # the top's clock balance on the extracted wires (clock_balance.tcl) ahead of
-# the repairs, in three rounds. The partition keeps its own script unchanged,
+# the repairs, in five rounds. The partition keeps its own script unchanged,
 # since a change there would rebuild its signed-off layout.
 #
 # The first round reads the route stage's parasitics. Its new pads and hold
 # buffers have no wires while it repairs, and in run quinag_encap-r11 the
 # registers came out about 20 ps later than it expected, which left hold at
 # -23.6 ps at SS on scan paths between clock units. The second round extracts
-# the first round's wires and balances and repairs again on them, and the
-# third sets pads only and repairs, on the second round's wires.
+# the first round's wires and balances and repairs again on them. The third
+# sets pads only and repairs, on the second round's wires; the fourth gives
+# the far groups of wide clock leaves a buffer each, and the fifth sets the
+# pads again. Each round reads the extracted wires of the one before.
 set ::eco_script [file normalize [info script]]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 source $::env(FLOW_DIR)/load.tcl
@@ -28,7 +30,8 @@ proc cell_states {} {
   return $states
 }
 
-# balance: all (pads and split buffers), pads, or none
+# balance: all (pads and split buffers), pads, leaves (a buffer for each far
+# group of a wide clock leaf), or none
 proc eco_round {round spef balance} {
   set block [ord::get_db_block]
   set reports $::env(OUT_DIR)/reports
@@ -49,7 +52,12 @@ proc eco_round {round spef balance} {
   # The tree stage sized the clock pads and SRAM branches on estimated wires;
   # they are set again here on the extracted ones.
   set ::balance_nets {}
-  if {$balance ne "none"} {
+  if {$balance eq "leaves"} {
+    set report [open $reports/eco_clock_leaves$round.rpt w]
+    balance_cluster_leaves 55.0 $report
+    close $report
+    puts [exec cat $reports/eco_clock_leaves$round.rpt]
+  } elseif {$balance ne "none"} {
     balance_clocks $reports/eco_clock_balance$round.rpt [expr {$balance eq "all"}]
     report_sram_clocks core_clk $reports/eco_sram_clocks_balanced$round.rpt
   }
@@ -131,13 +139,25 @@ if {$round == 1} {
 } elseif {$round == 2} {
   eco_round 2 $::env(OUT_DIR)/eco1.spef all
   eco_next 2
-} else {
+} elseif {$round == 3} {
   # The second round's split buffers had no wires while it balanced, and in
   # run quinag_encap-r11 two north gated groups came out 40.0 and 52.7 ps late
   # at SS, with hold at -15.0 ps at FF on a scan path between clock units. The
-  # last round sets pads only, whose wires are short, and repairs, on the
+  # third round sets pads only, whose wires are short, and repairs, on the
   # second round's extracted wires.
   eco_round 3 $::env(OUT_DIR)/eco2.spef pads
+  eco_next 3
+} elseif {$round == 4} {
+  # The split buffers of the first two rounds each took a whole leaf when its
+  # far loads lay near others, and after the third round clock pins still
+  # had up to 148.9 ps of slew at SS and some registers arrived up to 99.7 ps
+  # after the mean (run quinag_encap-r11). The fourth round gives each far
+  # group of such a leaf a buffer of its own.
+  eco_round 4 $::env(OUT_DIR)/eco3.spef leaves
+  eco_next 4
+} else {
+  # and the fifth sets the pads again on the fourth round's extracted wires
+  eco_round 5 $::env(OUT_DIR)/eco4.spef pads
   check_supplies
   write_db $::env(OUT_DIR)/eco.odb
 }
