@@ -624,3 +624,62 @@ proc balance_cluster_leaves {limit report} {
       [[[$driver getInst] getMaster] getName]]
   }
 }
+
+# The leaf buffers of balance_cluster_leaves hang at the end of long wires
+# and behind the buffers of their old leaf. In run quinag_encap-r11 the
+# registers behind them arrived up to 98.9 ps after the register mean at SS.
+# A leaf buffer whose registers arrive more than 25 ps after the sites' mean
+# moves its input up the clock path, to the net whose driver is that much
+# earlier, as near as one buffer allows, within 80 um.
+proc balance_feeds {target report} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match balance_leaf_* [$inst getName]]} continue
+    set pins [balance_registers [[$inst findITerm Y] getNet]]
+    foreach gate [balance_gates [[$inst findITerm Y] getNet]] {
+      set pins [concat $pins [balance_registers [[[$gate getInst] findITerm GCLK] getNet]]]
+    }
+    if {![llength $pins]} continue
+    set mean [balance_mean $pins]
+    set late [expr {[dict get $mean slow] - [dict get $target slow]}]
+    if {$late <= 25.0} continue
+    set input [$inst findITerm A]
+    set here [balance_arrival [$inst getName]/A slow]
+    lassign [$inst getLocation] x y
+    # walk up through buffers and note each net's arrival and distance
+    set best ""
+    set best_error [expr {abs($late)}]
+    set net [$input getNet]
+    for {set steps 0} {$steps < 12} {incr steps} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set up [$driver getInst]
+      if {![string match BUF* [[$up getMaster] getName]]} break
+      set net [[$up findITerm A] getNet]
+      set up_driver [$net getFirstOutput]
+      if {$up_driver eq "NULL"} break
+      lassign [[$up_driver getInst] getLocation] up_x up_y
+      set distance [expr {double(abs($up_x - $x) + abs($up_y - $y)) / $dbu}]
+      if {$distance > 80.0} continue
+      set earlier [expr {$here - [balance_arrival [[$up_driver getInst] getName]/[[$up_driver getMTerm] getName] slow]}]
+      set error [expr {abs($late - $earlier)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_gain $earlier
+      }
+    }
+    if {$best eq ""} {
+      puts $report [format "feed %s: %d registers %.1f ps late at SS, no earlier net within 80 um" [$inst getName] [llength $pins] $late]
+      continue
+    }
+    balance_touch [$input getNet]
+    $input disconnect
+    $input connect $best
+    balance_touch $best
+    puts $report [format "feed %s: %d registers %.1f ps late at SS, input moved to %s, %.1f ps earlier" \
+      [$inst getName] [llength $pins] $late [$best getName] $best_gain]
+  }
+}

@@ -1,6 +1,6 @@
 # The ECO stage of the top. It is the partition's stage (flow/eco.tcl) with
 # the top's clock balance on the extracted wires (clock_balance.tcl) ahead of
-# the repairs, in five rounds. The partition keeps its own script unchanged,
+# the repairs, in six rounds. The partition keeps its own script unchanged,
 # since a change there would rebuild its signed-off layout.
 #
 # The first round reads the route stage's parasitics. Its new pads and hold
@@ -9,8 +9,9 @@
 # -23.6 ps at SS on scan paths between clock units. The second round extracts
 # the first round's wires and balances and repairs again on them. The third
 # sets pads only and repairs, on the second round's wires; the fourth gives
-# the far groups of wide clock leaves a buffer each, and the fifth sets the
-# pads again. Each round reads the extracted wires of the one before.
+# the far groups of wide clock leaves a buffer each, the fifth sets the pads
+# again, and the sixth feeds late leaf buffers from earlier up their clock
+# path. Each round reads the extracted wires of the one before.
 set ::eco_script [file normalize [info script]]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 source $::env(FLOW_DIR)/load.tcl
@@ -31,7 +32,8 @@ proc cell_states {} {
 }
 
 # balance: all (pads and split buffers), pads, leaves (a buffer for each far
-# group of a wide clock leaf), or none
+# group of a wide clock leaf), feeds (such a buffer fed from earlier up its
+# clock path), or none
 proc eco_round {round spef balance} {
   set block [ord::get_db_block]
   set reports $::env(OUT_DIR)/reports
@@ -57,6 +59,11 @@ proc eco_round {round spef balance} {
     balance_cluster_leaves 55.0 $report
     close $report
     puts [exec cat $reports/eco_clock_leaves$round.rpt]
+  } elseif {$balance eq "feeds"} {
+    set report [open $reports/eco_clock_feeds$round.rpt w]
+    balance_feeds [balance_target] $report
+    close $report
+    puts [exec cat $reports/eco_clock_feeds$round.rpt]
   } elseif {$balance ne "none"} {
     balance_clocks $reports/eco_clock_balance$round.rpt [expr {$balance eq "all"}]
     report_sram_clocks core_clk $reports/eco_sram_clocks_balanced$round.rpt
@@ -155,9 +162,16 @@ if {$round == 1} {
   # group of such a leaf a buffer of its own.
   eco_round 4 $::env(OUT_DIR)/eco3.spef leaves
   eco_next 4
-} else {
+} elseif {$round == 5} {
   # and the fifth sets the pads again on the fourth round's extracted wires
   eco_round 5 $::env(OUT_DIR)/eco4.spef pads
+  eco_next 5
+} else {
+  # The new leaf buffers hang behind the old leaf's buffers at the end of
+  # long wires: after the fifth round u_site1.wr_valid still arrived 64.2 ps
+  # after the register mean at SS (run quinag_encap-r11). The sixth round
+  # moves such a leaf buffer's input up its clock path.
+  eco_round 6 $::env(OUT_DIR)/eco5.spef feeds
   check_supplies
   write_db $::env(OUT_DIR)/eco.odb
 }
