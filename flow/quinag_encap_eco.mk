@@ -12,5 +12,5 @@ SKIP_STAGES := final
 include flow/flow.mk
 
 $(OUT_DIR)/final.odb: $(TOP_BASE)/final.odb $(TOP_BASE)/final.def
-	@mkdir -p $(OUT_DIR)
+	@mkdir -p $(OUT_DIR) $(LOGS) $(OUT_DIR)/reports
 	cp $(TOP_BASE)/final.odb $(TOP_BASE)/final.def $(TOP_BASE)/final.v $(TOP_BASE)/final.spef $(TOP_BASE)/synth.v $(OUT_DIR)/
