@@ -75,13 +75,13 @@ proc eco_round {round spef balance} {
     # Flat timing read the paths from the partitions' header outputs to the
     # top's header registers 10.8 ps worse at FF than the partition's view
     # does (-0.8 ps against +10.0 ps, after the fifth round of run
-    # quinag_encap-r11), so the last round repairs them with 8 ps more hold
+    # quinag_encap-r11), so the last round repairs them with 4 ps more hold
     # uncertainty. The final stage reads the SDC again without it.
     set header_clocks [get_pins -quiet hdr*/CLK]
     if {[llength $header_clocks] < 2000} {
       error "found [llength $header_clocks] header register clock pins"
     }
-    set_clock_uncertainty -hold 16 $header_clocks
+    set_clock_uncertainty -hold 12 $header_clocks
   }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
