@@ -71,6 +71,19 @@ same insertion delay. Any offset between them counts against the 30 ps setup
 and 8 ps hold uncertainty of the crossing paths. In shift mode both pins take
 the 100 MHz shift clock.
 
+Clock latency at the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's timing views carry its insertion delay from the ``core_clk``
+pin to its registers: 259.4 ps at SS, 194.6 ps at TT and 158.4 ps at FF (run
+encap_pipe-r8, ``max_clock_tree_path`` of each view). The top's tree delivers
+``core_clk`` to the four partition pins at 416.4 to 426.8 ps at SS and 261.6
+to 272.6 ps at FF (run quinag_encap-r11, fifth ECO round), and balances its own
+register groups to the pin arrival plus that insertion delay, within 20 ps at
+SS and FF (specification, section Clock trees; ``make clock-groups``). A chip
+that uses the top's views sees the top's own insertion delay in
+``quinag_encap_<corner>.lib``.
+
 Resets
 ------
 
@@ -182,6 +195,32 @@ its M6 pins, and 1.5% to the top, measured from the bumps. Drop in the package
 and above the bumps is outside this budget. In the top's IR-drop run each
 partition draws its own workload power at its M6 pins, and each SRAM counts
 3 mW.
+
+Open items
+----------
+
+These items are open at the hand-off, each with its best figure (run
+quinag_encap-r11, fifth ECO round, with partition run encap_pipe-r8, unless
+stated). They stand in signoff/pending too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Top clocks
+     - ``signoff`` fails on port register skew at one register, u_site1.wr_valid: 64.2 ps after the port registers' mean at SS and 50.3 ps at TT, against 50 ps. Every register group lies within 17.3 ps of the sites, and clock slew is at most 43.8 ps at TT. A sixth ECO round that feeds its leaf buffer from earlier up the clock path is committed and not signed off.
+   * - Flat timing
+     - Met at SS; at FF in func, hold -0.8 ps from ``u_pipe3`` ``hdr_data[37]`` to ``hdr3_data[37]`` and -0.4 ps at ``u_pipe0``. The top with the partition's timing view reads these paths at +10.0 ps, so the partition's Liberty view reads the header outputs' hold about 11 ps better than flat timing does.
+   * - ECO top
+     - Not built or signed off. With the changed partition the header paths read -14.9 ps of hold at FF in flat timing. The scripted hold repair on the top (``make eco-top``) is written and has not been run.
+   * - Hand-off folder and release 1.0
+     - ``make handoff`` has not been run, and release 1.0 has not been made.
+
+The IR drop of the top is 1.23% at 117.45 mW against its 1.5% share, and the
+partition's 0.40% at 24.9 mW against its 1.0% share (runs quinag_encap-r11
+and encap_pipe-r8).
 
 Deliverables
 ------------

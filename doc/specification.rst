@@ -611,8 +611,14 @@ across corners. The tree builder then builds each group's own tree.
 
 The top guarantees that the mean clock arrival of every register group lies
 within 20 ps of the sites' registers at SS and at FF. The partition's minimum
-budgets rest on that figure (section Budgets). In run quinag_encap-r7 the
-groups lay within 18.6 ps after the tree stage.
+budgets rest on that figure (section Budgets). The tree stage sizes the pads
+on placement estimates, which the routed wires move by up to 58 ps (run
+quinag_encap-r10), so the ECO stage sets the pads of the groups, of the
+clock gates behind each group's tap, of the sites and of the SRAM branches
+again on the extracted wires, in rounds that each read the wires of the one
+before. Far groups of a wide clock leaf get a buffer of their own there. In
+run quinag_encap-r11 the groups lay within 13.0 ps at SS and 17.3 ps at FF
+after the fifth round.
 
 Macro clock pins are tapped ahead of the registers, so that a register that
 drives a macro input directly meets the macro's 50 ps hold time. With an

@@ -34,3 +34,7 @@ quinag_encap-r10,quinag_encap,cts,2.4,0.0,10.0,,,,385ee39 (groups within 14 ps o
 quinag_encap-r10,quinag_encap,global_route,-18.9,-50.0,-41.0,0,,,385ee39,
 quinag_encap-r10,quinag_encap,route,3.2,0.0,-27.6,0,7,,206fedf (twenty router passes),
 quinag_encap-r10,quinag_encap,final,7.9,0.0,2.6,0,0,,206fedf (ECO: 471 hold buffers; flat timing PASS; clock-groups FAIL),3976
+quinag_encap-r11,quinag_encap,eco round 1,26.2,0.0,-23.6,0,0,,1fc7f81 (pads set on r10's extracted wires; clock-groups FAIL on 4 groups),
+quinag_encap-r11,quinag_encap,eco round 2,16.3,0.0,-29.8,0,0,,4be13fc (second round on round 1's extracted wires; clock-groups FAIL on 2 groups),
+quinag_encap-r11,quinag_encap,eco round 3,9.0,0.0,9.5,0,0,,3b81304 (pads only; clock-groups PASS; signoff FAIL on clocks: slew 128.8 ps at TT and port skew 63.7 ps),
+quinag_encap-r11,quinag_encap,final (eco round 5),9.1,0.0,9.6,0,0,,2dadd10 (signoff FAIL on clocks alone: port skew 64.2 ps; clock-groups PASS; flat func FF -0.8 ps),4201

@@ -1,8 +1,8 @@
 # Quinag-ENCAP
 
-![quinag_encap, routed (run quinag_encap-r10)](runs/quinag_encap/quinag_encap-r10-final.png)
+![quinag_encap, routed (run quinag_encap-r11)](runs/quinag_encap/quinag_encap-r11-final.png)
 
-The routed top of run quinag_encap-r10: the four partition sites in a row with
+The routed top of run quinag_encap-r11: the four partition sites in a row with
 12 um channels between them, the west region with the four shared SRAMs, and
 the monitor keep-out on the north edge above site 2. The routed partition of
 run encap_pipe-r7 is in runs/encap_pipe/encap_pipe-r7-final.png.
@@ -42,10 +42,10 @@ quinag_encap-r5):
 The partition's figures come from run encap_pipe-r8 (commit 4783e9f,
 `signoff run signoff/encap_pipe.toml --record`), the fill-byte ECO's from
 its sign-off on that layout (commit cdb6d64). The top's routed figures come
-from run quinag_encap-r10 (commit 206fedf, `signoff run signoff/quinag_encap.toml --record`). Runs r7 to r9 of the top
-brought in the clock structure by script, the new grid and constraints and
-stopped at global routing, and run r10 was routed to GDS and signed off
-(SIGNOFF OPEN once the stale pending rows are removed).
+from run quinag_encap-r11 (layout of commit 2dadd10, ECO rounds 1 to 5, `signoff run
+signoff/quinag_encap.toml --record`): the route stage of run r10, with the
+ECO stage's clock balance on the extracted wires in six rounds
+(runs/quinag_encap/quinag_encap-r11.rst).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -59,65 +59,78 @@ stopped at global routing, and run r10 was routed to GDS and signed off
 | Partition port register skew | within 50 ps | 29.2 ps | encap_pipe-r8 |
 | ECO cell area | at most 1.03 times the baseline | 1.0142 (3,900.73 against 3,846.10 um2) | ECO on encap_pipe-r8 |
 | ECO timing | slack 0 or more | setup +140.1 ps at SS, hold +11.2 ps at FF | ECO on encap_pipe-r8 |
-| SRAM clock advance | 70 to 120 ps at SS, 35 ps or more at FF | partition 81.6 to 96.2 ps at SS, 41.5 to 58.5 ps at FF | encap_pipe-r8 |
-| SRAM power | 3 mW each | 3 mW each with `macro_mw` at both levels | encap_pipe-r8, quinag_encap-r6 |
-| SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r8, quinag_encap-r6 |
+| SRAM clock advance | 70 to 120 ps at SS, 35 ps or more at FF | partition 81.6 to 96.2 ps at SS, 41.5 to 58.5 ps at FF; top 86.8 to 96.1 ps at SS, 81.9 to 90.2 ps at FF (r10: 8.7 to 56.7 ps at SS) | encap_pipe-r8, quinag_encap-r11 |
+| SRAM power | 3 mW each | 3 mW each with `macro_mw` at both levels | encap_pipe-r8, quinag_encap-r11 |
+| SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r8, quinag_encap-r11 |
 | Scan chains | at most 1,000 flops, one clock each | partition 547, 547, 547, 546; top 573 (x6), 568, 107 (`axi_clk`) | encap_pipe-r8, quinag_encap-r6 |
-| Top outline | about 2.2 wide per 1 high, at most 155,600 um2 | 582.336 x 264.600 um (2.20), 154,086.1 um2 | quinag_encap-r6 |
+| Top outline | about 2.2 wide per 1 high, at most 155,600 um2 | 582.336 x 264.600 um (2.20), 154,086.1 um2 | quinag_encap-r11 |
 | Channels between sites | at most 12 um | 11.66 um | quinag_encap-r6 |
 | Monitor keep-out | no cells, no M1 to M7 wires | no cells, blockages on M1 to M7 | quinag_encap-r6 |
-| Top register groups against the sites | within 20 ps at SS and FF | within 14 ps at the tree stage; routed: 17 of 38 groups outside, south strip up to -57.5 ps at SS | quinag_encap-r10, `make clock-groups` |
-| Top setup and hold, routed (flow's report) | slack 0 or more | setup +7.9 ps at SS, hold +2.6 ps at SS and +10.0 ps at FF (global routing: -18.9 ps; r7 to r9: -123.7, -63.3, -68.5 ps) | quinag_encap-r10 |
-| Top setup, routed, sign-off | slack 0 or more | func +7.9 ps at SS, shift +3,857 ps at SS (r6: -15.0 and -657.5 ps) | quinag_encap-r10 |
-| Top hold, routed, sign-off | slack 0 or more | +2.6 ps at SS, +9.9 ps at FF in both modes (r6: -27.5 ps at FF) | quinag_encap-r10 |
-| Top hold buffers | fewer | 3,976 (r6: 8,505) | quinag_encap-r10 |
-| Top SRAM clock advance, routed | 70 to 120 ps at SS, 35 ps or more at FF | 8.7 to 56.7 ps at SS, 44.8 to 68.0 ps at FF | quinag_encap-r10 |
-| Top routing | M1 to M7, no violation | no router marker, DRC passes (r6: 43,554 V6 spacing markers) | quinag_encap-r10 |
-| Top IR drop | 1.5% of the 2.5% | 1.14% at 117.3 mW | quinag_encap-r10 |
-| Flat timing, both levels | met at all four sites | met: sites +62.5 ps setup at SS, +11.7 ps hold at FF; whole design +7.9 ps and +2.6 ps; 0 partially annotated drivers | `make flat-timing` on quinag_encap-r10 and encap_pipe-r8 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r8, quinag_encap-r6 |
+| Top register groups against the sites | within 20 ps at SS and FF | all 38 within 13.0 ps at SS and 17.3 ps at FF (r10: 17 of 38 groups outside, up to -57.5 ps) | quinag_encap-r11, `make clock-groups` |
+| Top port register skew | within 50 ps | 64.2 ps at SS and 50.3 ps at TT at u_site1.wr_valid, 1 of 2,501 port registers over; the others within 50 ps (r10: 51.8 ps) | quinag_encap-r11 |
+| Top clock slew | at most 60 ps at TT | 43.8 ps (r10: 98.6 ps on 8 pins) | quinag_encap-r11 |
+| Top setup, routed, sign-off | slack 0 or more | func +9.1 ps at SS, shift +3,836.7 ps at SS | quinag_encap-r11 |
+| Top hold, routed, sign-off | slack 0 or more | +9.6 ps at FF and +25.5 ps at SS in both modes | quinag_encap-r11 |
+| Top hold buffers | fewer | 4,201 (r10: 3,976; r6: 8,505) | quinag_encap-r11 |
+| Top routing | M1 to M7, no violation | no router marker, DRC passes | quinag_encap-r11 |
+| Top IR drop | 1.5% of the 2.5% | 1.23% at 117.45 mW | quinag_encap-r11 |
+| Flat timing, both levels | met at all four sites | not met: func at FF -0.8 ps at u_pipe3 and -0.4 ps at u_pipe0 (header outputs to the top's header registers), func at SS met (+30.0 ps hold at the sites); with the ECO partition -14.9 ps at FF | `make flat-timing` on quinag_encap-r11 and encap_pipe-r8 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r8, quinag_encap-r11 |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch) | encap_pipe-r8, quinag_encap-r6, `make eco-function` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top OPEN (clocks, electrical) | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r10 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top FAIL on clocks alone (port register skew at one register), 28 checks passed; ECO top not signed off | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r11 |
 
 ## Status
 
-The design is not signed off. The partition passes `signoff` whole (run
-encap_pipe-r8), with minimum port budgets that cover the skew allowed between
-levels and scan chains ordered by clock leaf. The fill-byte ECO has been
-applied to that layout as a scripted stage and passes `signoff` whole from
-the patched tree (run encap_pipe_eco-r1). The top's whole sign-off of run
-r10 ended SIGNOFF FAIL only on three pending rows that nothing failed under
-any more (slack, sdc, DRC), which are now removed; its open misses stand in
-signoff/pending.
+The design is not signed off at the top. The partition passes `signoff`
+whole (run encap_pipe-r8), and so does the fill-byte ECO on it, from the
+patched tree (run encap_pipe_eco-r1).
 
-Since r6 the top has a clock structure by script (specification, section
-Clock trees), port registers placed at their pins, the grid's cut pitch for
-V6, shift budgets from each mode's clock ratio and the retimed reset in the
-middle of the north strip. Runs r7 to r9 stopped at global routing on causes
-that each following run removed (reset fan-out, an undersized clock gate, a
-gate whose tree spanned two regions). Run r10 was routed to GDS with +7.9 ps
-of setup at SS and no router marker, and flat timing passes on it at all four
-sites. Its register groups and SRAM clocks were balanced on placement
-estimates and drift on the routed wires (south strip up to 57.5 ps early,
-shadow SRAMs advanced only 8.7 ps at SS). The whole sign-off of r10 (`signoff run signoff/quinag_encap.toml --record`)
-passes slack in both modes, sdc and DRC; it leaves clocks (port register skew
-51.8 ps against 50 ps, clock slew 98.6 ps at TT on 8 pins) and electrical
-(0.493 ns on the scan enables of the clock gate copies) open in
-signoff/pending.
+The top's run r11 keeps the route stage of r10 and sets the clock again on
+the extracted wires in the ECO stage, in rounds (flow/quinag_encap/eco.tcl,
+flow/quinag_encap/clock_balance.tcl; record
+runs/quinag_encap/quinag_encap-r11.rst). After five rounds the register
+groups lie within 17.3 ps of the sites (r10: 17 of 38 groups outside, up to
+57.5 ps), the shared SRAMs are advanced 86.8 to 96.1 ps at SS, the clock
+slew is at most 43.8 ps at TT, and the scan-enable slew passes. Its whole
+sign-off fails on one item: u_site1.wr_valid, a port register, arrives
+64.2 ps after the port registers' mean at SS (limit 50 ps). Flat timing
+fails at FF by 0.8 ps on partition header outputs into the top's header
+registers, which the top with the partition's view reads at +10.0 ps.
+
+A sixth round, which feeds late leaf buffers from earlier up their clock
+path and repairs the header registers' hold with 4 ps more uncertainty, is
+committed (commit dbf7c1c) and was routing when these figures were
+recorded; it has not been signed off.
+
+The fill-byte ECO's top side is a scripted hold repair on a copy of the
+baseline top's routed database with the changed partition's views
+(flow/quinag_encap/eco_hold.tcl, `make eco-top`), since flat timing with the
+ECO partition reads -14.9 ps of hold at FF on the header paths. It is
+written but has not been run, and the ECO top has not been signed off.
 
 Open:
 
-- The top's clocks and electrical checks (run r10, signoff/pending).
-- The clock-group check fails on r10's routed wires: the pads need sizing on
-  global-route or extracted parasitics, and the SRAM branches likewise.
-- The top's hold buffers: 3,300 to 3,505 at the tree stage in r7 to r10,
-  almost all between the partitions' header outputs and the header registers,
-  where OCV on the unshared clock path outweighs the partitions' 26 ps budget.
-- The ECO's top-level sign-off with the changed partition views, flat timing
-  on the ECO build, `make handoff` and release 1.0 are not done.
+- The top's clocks check (port register skew at u_site1.wr_valid), and
+  flat timing at FF on the header paths (signoff/pending).
+- The ECO top: `make eco-top`, its sign-off and `make flat-timing-eco`.
+- `make handoff` has not been run, and release 1.0 has not been made.
+- The top's hold buffers grew from 3,976 (r10) to 4,201, most of them
+  between the partitions' header outputs and the header registers.
 
 `.ci/run` passed at commit 6b3acd6 from a fresh clone with an empty HOME in
-10 min 30 s, two make jobs of three threads each.
+10 min 30 s, two make jobs of three threads each; it has not been run on
+the commits of run r11.
+
+## Release 1.0
+
+Not made. Release 1.0 is one `make signoff` from a clean checkout with an
+empty build folder, which rebuilds both levels, the baseline and the ECO,
+and runs `signoff` and the project's own checks, followed by `signoff run
+--release` at both levels for the baseline and the ECO. A full rebuild takes
+about six hours on this machine (the partition about 75 minutes, the top
+about four and a half, the top's route stage alone about two), which did not
+fit beside the closure runs. Until it is made, the figures above come from
+the incremental runs named in the table.
 
 ## Tools
 
@@ -140,11 +153,14 @@ The ASAP7 platform and its fakeram macros are read from
 |---|---|
 | `make ci` | the test command, run by `.ci/run` |
 | `make flow-encap_pipe` | the partition to GDS and its hand-off views |
-| `make handoff` | both levels to GDS and their views |
-| `make signoff` | both levels from a clean checkout, `signoff` at both levels and the project's own checks |
+| `make handoff` | both levels and the fill-byte ECO to GDS and views, copied into build/handoff with the partition budgets as SDC |
+| `make signoff` | everything `make handoff` builds, then `signoff` at both levels for the baseline and the ECO and the project's own checks |
 | `make eco-function` | the fill-byte patch applied to a copy of the tree, with its bench and mutants |
 | `make eco-partition` | the fill-byte ECO on the routed partition, its GDS and views |
-| `make eco-signoff` | the ECO's sign-off, run from the patched copy |
+| `make eco-signoff` | the ECO partition's sign-off, run from the patched copy |
+| `make eco-top` | the top with the changed partition: the baseline's routed database, its GDS merged and its views timed again |
+| `make eco-top-signoff` | the ECO top's sign-off, run from the patched copy |
+| `make flat-timing`, `make flat-timing-eco` | flat timing of both levels' netlists and SPEF, baseline or ECO build |
 | `make clock-groups` | the top's register groups against the sites' registers at SS and FF |
 
 `make ci` runs `signoff run --only lock,design,bench,mutants` at both levels,
