@@ -27,6 +27,11 @@ STAGE_TCL_scan_stitch := flow/quinag_encap/scan_stitch.tcl
 STAGE_TCL_cts := flow/quinag_encap/cts.tcl
 STAGE_SOURCES_cts += flow/quinag_encap/clock_structure.tcl
 STAGE_SOURCES_eco += flow/quinag_encap/clock_balance.tcl
+# The ECO stage's last round (and the ECO top's hold repair) runs flat timing
+# with the partition's routed netlist and parasitics.
+PIPE_FLAT := $(PIPE_VIEWS)/final.v $(PIPE_VIEWS)/final.spef
+export PIPE_VIEWS
+STAGE_SOURCES_eco += flow/quinag_encap/flat_hold.tcl scripts/flat_timing.tcl $(PIPE_FLAT)
 STAGE_TCL_global_route := flow/quinag_encap/global_route.tcl
 STAGE_TCL_route := flow/quinag_encap/route.tcl
 STAGE_TCL_eco := flow/quinag_encap/eco.tcl

@@ -200,6 +200,30 @@ foreach {check delay} {setup max hold min} {
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $report_file.setup
 report_checks -path_delay min -group_path_count 3 > $report_file.hold
 
+# With FLAT_SLACKS set, the hold slack of each data pin of the top's own
+# registers is written as well, one "pin slack" a line in ps (INF where no
+# path ends), for the top's hold repair against flat timing
+# (flow/quinag_encap/flat_hold.tcl).
+if {[info exists ::env(FLAT_SLACKS)]} {
+  set handle [open $::env(FLAT_SLACKS) w]
+  set count 0
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $linked} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && ![string is double -strict $slack]} {
+      lappend failures "no hold slack at $name: $slack"
+      continue
+    }
+    puts $handle "$name $slack"
+    incr count
+  }
+  close $handle
+  if {!$count} {
+    lappend failures "no data pin of the top's registers for FLAT_SLACKS"
+  }
+}
+
 foreach failure $failures {
   puts $report "FAIL  $failure"
 }

@@ -94,3 +94,41 @@ def test_untimed_driver_without_parasitics_passes(tmp_path):
     assert status == 0, lines
     assert "1 drivers without parasitics, 0 on timed paths" in lines
     assert lines[-1] == "FLAT TIMING PASS"
+
+
+def test_register_slacks_written(tmp_path):
+    slacks = tmp_path / "slacks.txt"
+    status, lines = flat_timing(tmp_path, FLAT_SLACKS=slacks)
+    assert status == 0, lines
+    rows = [line.split() for line in slacks.read_text().splitlines()]
+    assert rows, "no register pin written"
+    for name, slack in rows:
+        assert name.split("/")[0] not in SITES.split(), name
+        assert slack == "INF" or float(slack) == float(slack)
+    assert any(slack != "INF" for _, slack in rows)
+
+
+def read_flat_slacks(tmp_path, text):
+    slacks = tmp_path / "slacks.txt"
+    slacks.write_text(text)
+    script = tmp_path / "read.tcl"
+    script.write_text(f"source {ROOT / 'flow' / 'quinag_encap' / 'flat_hold.tcl'}\n"
+                      f"puts [dict size [read_flat_slacks {slacks}]]\n")
+    result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)],
+                            capture_output=True, text=True, timeout=60, cwd=ROOT)
+    return result.stdout + result.stderr
+
+
+def test_flat_slacks_read(tmp_path):
+    output = read_flat_slacks(tmp_path, "hdr0_data[1]$_DFF_P_/D 3.25\nhdr0_data[2]$_DFF_P_/SE INF\n")
+    assert output.strip().splitlines()[-1] == "2", output
+
+
+def test_flat_slacks_bad_line_fails(tmp_path):
+    output = read_flat_slacks(tmp_path, "hdr0_data[1]$_DFF_P_/D 3.25\nhdr0_data[2]$_DFF_P_/D\n")
+    assert "flat hold: unparsed line" in output, output
+
+
+def test_flat_slacks_empty_fails(tmp_path):
+    output = read_flat_slacks(tmp_path, "")
+    assert "flat hold: no slack" in output, output

@@ -1,6 +1,6 @@
 # The ECO stage of the top. It is the partition's stage (flow/eco.tcl) with
 # the top's clock balance on the extracted wires (clock_balance.tcl) ahead of
-# the repairs, in six rounds. The partition keeps its own script unchanged,
+# the repairs, in seven rounds. The partition keeps its own script unchanged,
 # since a change there would rebuild its signed-off layout.
 #
 # The first round reads the route stage's parasitics. Its new pads and hold
@@ -10,8 +10,9 @@
 # the first round's wires and balances and repairs again on them. The third
 # sets pads only and repairs, on the second round's wires; the fourth gives
 # the far groups of wide clock leaves a buffer each, the fifth sets the pads
-# again, and the sixth feeds late leaf buffers from earlier up their clock
-# path. Each round reads the extracted wires of the one before.
+# again, the sixth feeds late leaf buffers from earlier up their clock path,
+# and the seventh repairs hold against flat timing. Each round reads the
+# extracted wires of the one before.
 set ::eco_script [file normalize [info script]]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 source $::env(FLOW_DIR)/load.tcl
@@ -22,6 +23,7 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set ::balance_tag $::env(PRIMARY_TAG)
 source $::env(FLOW_DIR)/quinag_encap/clock_balance.tcl
+source $::env(FLOW_DIR)/quinag_encap/flat_hold.tcl
 
 proc cell_states {} {
   set states {}
@@ -33,7 +35,7 @@ proc cell_states {} {
 
 # balance: all (pads and split buffers), pads, leaves (a buffer for each far
 # group of a wide clock leaf), feeds (such a buffer fed from earlier up its
-# clock path), or none
+# clock path), flat (no balance: hold repaired against flat timing), or none
 proc eco_round {round spef balance} {
   set block [ord::get_db_block]
   set reports $::env(OUT_DIR)/reports
@@ -64,6 +66,9 @@ proc eco_round {round spef balance} {
     balance_feeds [balance_target] $report
     close $report
     puts [exec cat $reports/eco_clock_feeds$round.rpt]
+  } elseif {$balance eq "flat"} {
+    # not a clock balance: hold against flat timing (flat_hold.tcl)
+    flat_hold_gaps $spef $::env(PIPE_VIEWS) $reports/eco_flat_hold$round $::flat_hold_margin [sdc_hold_uncertainty]
   } elseif {$balance ne "none"} {
     balance_clocks $reports/eco_clock_balance$round.rpt [expr {$balance eq "all"}]
     report_sram_clocks core_clk $reports/eco_sram_clocks_balanced$round.rpt
@@ -184,6 +189,13 @@ if {$round == 1} {
   # after the register mean at SS (run quinag_encap-r11). The sixth round
   # moves such a leaf buffer's input up its clock path.
   eco_round 6 $::env(OUT_DIR)/eco5.spef feeds
+  eco_next 6
+} else {
+  # After the sixth round flat timing still read -1.0 ps of hold at FF from
+  # hdr_data[37] of u_pipe3 into the top's header register, which the top
+  # reads at +14.4 ps through the partition's view (run quinag_encap-r11).
+  # The seventh round repairs hold against flat timing (flat_hold.tcl).
+  eco_round 7 $::env(OUT_DIR)/eco6.spef flat
   check_supplies
   write_db $::env(OUT_DIR)/eco.odb
 }

@@ -5,9 +5,12 @@
 # inverter that it replaces. Flat timing of the baseline top (run
 # quinag_encap-r11, fifth round) with the ECO partition read -14.9 ps of hold
 # at FF from the partitions' header outputs to the top's header registers.
-# This stage repairs hold on the top with the changed views, with the same 4
-# ps of extra uncertainty at the header registers as the baseline's last ECO
-# round, and routes the new buffers incrementally. Nothing else moves.
+# The top's view-based timing does not see this (the first try of this stage,
+# with 4 ps more hold uncertainty at the header registers, added 3 buffers
+# and flat timing still read -15.0 ps). This stage repairs hold on the top
+# against flat timing with the changed partition, as the baseline's last ECO
+# round does (flat_hold.tcl), and routes the new buffers incrementally.
+# Nothing else moves.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
 set ::clock_tree_built 1
@@ -30,11 +33,8 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-set header_clocks [get_pins -quiet hdr*/CLK]
-if {[llength $header_clocks] < 2000} {
-  error "found [llength $header_clocks] header register clock pins"
-}
-set_clock_uncertainty -hold 12 $header_clocks
+source $::env(FLOW_DIR)/quinag_encap/flat_hold.tcl
+flat_hold_gaps $::env(OUT_DIR)/start.spef $::env(PIPE_VIEWS) $::env(OUT_DIR)/reports/eco_flat_hold $::flat_hold_margin [sdc_hold_uncertainty]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 set changed {}
