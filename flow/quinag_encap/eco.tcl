@@ -183,7 +183,7 @@ if {$round == 1} {
   # and the fifth sets the pads again on the fourth round's extracted wires
   eco_round 5 $::env(OUT_DIR)/eco4.spef pads
   eco_next 5
-} else {
+} elseif {$round == 6} {
   # The new leaf buffers hang behind the old leaf's buffers at the end of
   # long wires: after the fifth round u_site1.wr_valid still arrived 64.2 ps
   # after the register mean at SS (run quinag_encap-r11). The sixth round
