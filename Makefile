@@ -121,7 +121,8 @@ eco-top: eco-partition flow-$(TOP)
 eco-top-signoff: eco-tree
 	$(SIGNOFF) signoff/$(TOP)_eco.toml --only lock --out $(ECO_OUT)/$(TOP)-signoff-lock
 	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(TOP)_eco.toml -D top_build=$(abspath $(ECO_OUT))/$(TOP) \
-		-D pipe_views=$(abspath $(ECO_OUT))/$(PARTITION) -D base_top=$(abspath build/$(TOP)) --out $(abspath $(ECO_OUT))/$(TOP)-signoff
+		-D pipe_views=$(abspath $(ECO_OUT))/$(PARTITION) -D pipe_report=$(abspath $(ECO_OUT))/signoff/report.json \
+		-D base_top=$(abspath build/$(TOP)) --out $(abspath $(ECO_OUT))/$(TOP)-signoff
 
 # full build, partition first
 flow-$(PARTITION):

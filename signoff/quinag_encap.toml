@@ -6,6 +6,8 @@ patience = 6
 [vars]
 top_build = "build/quinag_encap"
 pipe_views = "build/encap_pipe"
+# the partition's own sign-off run on the same GDS (make signoff-partition)
+pipe_report = "build/signoff/encap_pipe/report.json"
 
 [files]
 synth = "$top_build/synth.v"
@@ -38,6 +40,7 @@ reason = "scan flops are swapped in and stitched after synthesis"
 name = "encap_pipe"
 lef = "$pipe_views/encap_pipe.lef"
 gds = "$pipe_views/final.gds"
+report = "$pipe_report"
 lib = { slow = "$pipe_views/encap_pipe_slow.lib", fast = "$pipe_views/encap_pipe_fast.lib", typical = "$pipe_views/encap_pipe_typical.lib" }
 
 [[macro]]
