@@ -174,6 +174,22 @@ budgets). ``make handoff`` writes these budgets as one SDC a mode,
 The top's port budgets, the clock uncertainty and the derates are given in the
 specification, section Budgets.
 
+Hold through the partition's timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each output of a partition timing view has one clock-to-output table, which
+holds the late path's delay. A tool that times hold through the view reads
+an output's early arrival later than the partition's cells give it. In run
+quinag_encap-r11 (sixth ECO round, partition encap_pipe-r8) the top read
+``hdr_data[37]`` 200.6 ps after the site's clock pin at FF through the view,
+and flat timing 185.7 ps, so hold into the top's header registers was read
+up to 15.4 ps better through the view than flat. Hold at the top is
+therefore closed against flat timing: the top's last ECO round and the ECO
+top's stage run flat timing and repair the registers that it reads under
+4 ps (``flow/quinag_encap/flat_hold.tcl``). A chip that times hold through
+these views, rather than flat with both netlists and SPEF, should allow
+16 ps at FF on paths from partition outputs.
+
 Power
 -----
 

@@ -38,3 +38,5 @@ quinag_encap-r11,quinag_encap,eco round 1,26.2,0.0,-23.6,0,0,,1fc7f81 (pads set 
 quinag_encap-r11,quinag_encap,eco round 2,16.3,0.0,-29.8,0,0,,4be13fc (second round on round 1's extracted wires; clock-groups FAIL on 2 groups),
 quinag_encap-r11,quinag_encap,eco round 3,9.0,0.0,9.5,0,0,,3b81304 (pads only; clock-groups PASS; signoff FAIL on clocks: slew 128.8 ps at TT and port skew 63.7 ps),
 quinag_encap-r11,quinag_encap,final (eco round 5),9.1,0.0,9.6,0,0,,2dadd10 (signoff FAIL on clocks alone: port skew 64.2 ps; clock-groups PASS; flat func FF -0.8 ps),4201
+quinag_encap-r11,quinag_encap,final (eco round 6),9.2,0.0,5.0,0,0,,dbf7c1c (signoff PASS: port skew 46.8 ps; clock-groups PASS; flat func FF -1.0 ps),4505
+quinag_encap-r11,quinag_encap,final (eco round 7),9.1,0.0,9.8,0,0,,271f478 (signoff PASS; flat timing PASS at +4.0 ps func FF; clock-groups scan-shift fourstate floorplan PASS),4514

@@ -42,16 +42,16 @@ quinag_encap,bench_latency_min_cycles,7
 quinag_encap,bench_records_per_cycle,1
 quinag_encap,bench_workload_end_ns,6747
 quinag_encap,bench_workload_start_ns,4347
-quinag_encap,cell_area_um2,2986.1
+quinag_encap,cell_area_um2,2986.76
 quinag_encap,core_area_um2,152261
 quinag_encap,die_area_um2,154086
 quinag_encap,excepted_endpoints,48
 quinag_encap,exceptions,4
-quinag_encap,hold_slack_ns,0.004974
+quinag_encap,hold_slack_ns,0.009818
 quinag_encap,latency_spread_cycles,0
 quinag_encap,period_ns,1
-quinag_encap,power_mw,117.463
-quinag_encap,setup_slack_ns,0.00918
+quinag_encap,power_mw,117.464
+quinag_encap,setup_slack_ns,0.00905
 quinag_encap,synth_cells,11275
 quinag_encap,timed_endpoints,25362
-quinag_encap,wire_length_um,498498
+quinag_encap,wire_length_um,498508
