@@ -78,7 +78,8 @@ The partition's timing views carry its insertion delay from the ``core_clk``
 pin to its registers: 259.4 ps at SS, 194.6 ps at TT and 158.4 ps at FF (run
 encap_pipe-r8, ``max_clock_tree_path`` of each view). The top's tree delivers
 ``core_clk`` to the four partition pins at 416.4 to 426.8 ps at SS and 261.6
-to 272.6 ps at FF (run quinag_encap-r11, fifth ECO round), and balances its own
+to 272.6 ps at FF (run quinag_encap-r11, fifth ECO round; not measured again
+after the sixth and seventh), and balances its own
 register groups to the pin arrival plus that insertion delay, within 20 ps at
 SS and FF (specification, section Clock trees; ``make clock-groups``). A chip
 that uses the top's views sees the top's own insertion delay in
@@ -188,7 +189,14 @@ therefore closed against flat timing: the top's last ECO round and the ECO
 top's stage run flat timing and repair the registers that it reads under
 4 ps (``flow/quinag_encap/flat_hold.tcl``). A chip that times hold through
 these views, rather than flat with both netlists and SPEF, should allow
-16 ps at FF on paths from partition outputs.
+16 ps at FF on paths from the baseline partition's outputs.
+
+The gap is far larger for the ECO partition. Each header output there
+takes a second launch register, the fill byte, and flat timing read
+``hdr_data`` bits of the top's header registers up to 138.7 ps worse than
+the top with the ECO views (34 registers under 4 ps, flat timing of the
+round 7 top with the ECO partition, ``make eco-top``). Hold into the ECO
+partition's outputs must be judged flat.
 
 Power
 -----
@@ -216,7 +224,7 @@ Open items
 ----------
 
 These items are open at the hand-off, each with its best figure (run
-quinag_encap-r11, fifth ECO round, with partition run encap_pipe-r8, unless
+quinag_encap-r11, seventh ECO round, with partition run encap_pipe-r8, unless
 stated). They stand in signoff/pending too.
 
 .. list-table::
@@ -225,16 +233,14 @@ stated). They stand in signoff/pending too.
 
    * - Item
      - State
-   * - Top clocks
-     - ``signoff`` fails on port register skew at one register, u_site1.wr_valid: 64.2 ps after the port registers' mean at SS and 50.3 ps at TT, against 50 ps. Every register group lies within 17.3 ps of the sites, and clock slew is at most 43.8 ps at TT. A sixth ECO round that feeds its leaf buffer from earlier up the clock path is committed and not signed off.
-   * - Flat timing
-     - Met at SS; at FF in func, hold -0.8 ps from ``u_pipe3`` ``hdr_data[37]`` to ``hdr3_data[37]`` and -0.4 ps at ``u_pipe0``. The top with the partition's timing view reads these paths at +10.0 ps, so the partition's Liberty view reads the header outputs' hold about 11 ps better than flat timing does.
    * - ECO top
-     - Not built or signed off. With the changed partition the header paths read -14.9 ps of hold at FF in flat timing. The scripted hold repair on the top (``make eco-top``) is written and has not been run.
+     - Not signed off. Flat timing of the top with the ECO partition reads -15.0 ps of hold at FF on the header paths before repair. The ECO top's stage repairs hold against flat timing (34 registers, 328 buffers) on the baseline top read from its DEF with the ECO partition's LEF; its router stopped improving at 23 M1 and M2 spacing violations. A first try on a copy of the baseline database routed clean and failed sign-off on the partition LEF that the layout was made with.
    * - Hand-off folder and release 1.0
-     - ``make handoff`` has not been run, and release 1.0 has not been made.
+     - ``make handoff`` has not been run through, as it builds the ECO top, and release 1.0 has not been made.
+   * - Hold through the partition views
+     - The views read hold on partition outputs up to 15.4 ps (baseline) and 138.7 ps (ECO) better than flat timing at FF; see Hold through the partition's timing views.
 
-The IR drop of the top is 1.23% at 117.45 mW against its 1.5% share, and the
+The IR drop of the top is 1.23% at 117.46 mW against its 1.5% share, and the
 partition's 0.40% at 24.9 mW against its 1.0% share (runs quinag_encap-r11
 and encap_pipe-r8).
 
@@ -258,7 +264,7 @@ the top signed off again with it, and copies their views into
    * - ``eco/encap_pipe``
      - The partition after the fill-byte ECO, and its routed database ``encap_pipe_eco.odb``
    * - ``eco/quinag_encap``
-     - The top's routed database unchanged, its GDS merged with the changed partition, and its views timed with the changed partition's
+     - The baseline top's layout read with the changed partition's LEF, with hold buffers added against flat timing, its GDS merged with the changed partition, and its views timed with the changed partition's
 
 Each level's folder holds these views:
 
@@ -286,9 +292,11 @@ Each level's folder holds these views:
 Each view comes from the flow's stages: the GDS from the ``final`` stage, the
 abstract, timing models, netlist and parasitics from the ``views`` stage, one
 corner a session. The ECO partition is built by a scripted stage on a copy of
-the baseline's routed database (``make eco-partition``); the ECO top keeps
-the baseline top's routed database and is merged and modelled again with the
+the baseline's routed database (``make eco-partition``); the ECO top reads
+the baseline top's routed DEF with the changed partition's LEF, takes hold
+buffers against flat timing, and is merged and modelled again with the
 changed partition (``make eco-top``). The partition views are built first,
-since the top reads the partition's LEF, Liberty and GDS. The top is signed off
-by flat timing with both levels' netlists and SPEF, not by the partition's
-Liberty model.
+since the top reads the partition's LEF, Liberty and GDS. ``signoff`` times
+the top through the partition's Liberty model; the project's flat timing
+(``make flat-timing``) times both levels' netlists and SPEF together, and
+hold at the top is closed against it.

@@ -616,9 +616,19 @@ on placement estimates, which the routed wires move by up to 58 ps (run
 quinag_encap-r10), so the ECO stage sets the pads of the groups, of the
 clock gates behind each group's tap, of the sites and of the SRAM branches
 again on the extracted wires, in rounds that each read the wires of the one
-before. Far groups of a wide clock leaf get a buffer of their own there. In
-run quinag_encap-r11 the groups lay within 13.0 ps at SS and 17.3 ps at FF
-after the fifth round.
+before. Far groups of a wide clock leaf get a buffer of their own there, and
+a late leaf buffer is fed from earlier up its clock path. In run
+quinag_encap-r11 the groups lay within 13.0 ps at SS and 17.3 ps at FF
+after the fifth round and after the seventh, and the port registers within
+46.8 ps at SS.
+
+Hold at the top is closed against flat timing. The partition's timing view
+has one clock-to-output table an output, holding the late path's delay, so
+the top reads a partition output's early arrival up to 15.4 ps late at FF
+(run quinag_encap-r11). The ECO stage's last round runs flat timing with
+both levels' netlists and parasitics, and repairs each top register that it
+reads under 4 ps of hold, with the gap to the view-based timing as that
+register's hold uncertainty.
 
 Macro clock pins are tapped ahead of the registers, so that a register that
 drives a macro input directly meets the macro's 50 ps hold time. With an

@@ -40,3 +40,5 @@ quinag_encap-r11,quinag_encap,eco round 3,9.0,0.0,9.5,0,0,,3b81304 (pads only; c
 quinag_encap-r11,quinag_encap,final (eco round 5),9.1,0.0,9.6,0,0,,2dadd10 (signoff FAIL on clocks alone: port skew 64.2 ps; clock-groups PASS; flat func FF -0.8 ps),4201
 quinag_encap-r11,quinag_encap,final (eco round 6),9.2,0.0,5.0,0,0,,dbf7c1c (signoff PASS: port skew 46.8 ps; clock-groups PASS; flat func FF -1.0 ps),4505
 quinag_encap-r11,quinag_encap,final (eco round 7),9.1,0.0,9.8,0,0,,271f478 (signoff PASS; flat timing PASS at +4.0 ps func FF; clock-groups scan-shift fourstate floorplan PASS),4514
+quinag_encap_eco-r1,quinag_encap,eco_hold (copy of round 6 database),9.0,0.0,9.8,0,0,,dbf7c1c + changed partition of encap_pipe_eco-r1 (3 hold buffers; 0 router violations; flat func FF -15.0 ps; signoff FAIL on macros lef levels record),
+quinag_encap_eco-r2,quinag_encap,eco_hold (round 7 DEF with the changed LEF),,,,0,23,,f5ab5ba (flat hold repair: 34 registers 328 buffers; router stuck at 23 M1/M2 spacing violations; stopped),

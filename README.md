@@ -2,7 +2,7 @@
 
 ![quinag_encap, routed (run quinag_encap-r11)](runs/quinag_encap/quinag_encap-r11-final.png)
 
-The routed top of run quinag_encap-r11: the four partition sites in a row with
+The routed top of run quinag_encap-r11 (seventh ECO round): the four partition sites in a row with
 12 um channels between them, the west region with the four shared SRAMs, and
 the monitor keep-out on the north edge above site 2. The routed partition of
 run encap_pipe-r7 is in runs/encap_pipe/encap_pipe-r7-final.png.
@@ -42,10 +42,12 @@ quinag_encap-r5):
 The partition's figures come from run encap_pipe-r8 (commit 4783e9f,
 `signoff run signoff/encap_pipe.toml --record`), the fill-byte ECO's from
 its sign-off on that layout (commit cdb6d64). The top's routed figures come
-from run quinag_encap-r11 (layout of commit 2dadd10, ECO rounds 1 to 5, `signoff run
-signoff/quinag_encap.toml --record`): the route stage of run r10, with the
-ECO stage's clock balance on the extracted wires in six rounds
-(runs/quinag_encap/quinag_encap-r11.rst).
+from run quinag_encap-r11 (layout of commit 271f478, ECO rounds 1 to 7,
+`signoff run signoff/quinag_encap.toml --record`, build/signoff/quinag_encap-r11h):
+the route stage of run r10, with the ECO stage's clock balance on the
+extracted wires and a last hold repair against flat timing, in seven rounds
+(runs/quinag_encap/quinag_encap-r11.rst). These are incremental runs, not
+the release build (section Release 1.0).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -67,59 +69,62 @@ ECO stage's clock balance on the extracted wires in six rounds
 | Channels between sites | at most 12 um | 11.66 um | quinag_encap-r6 |
 | Monitor keep-out | no cells, no M1 to M7 wires | no cells, blockages on M1 to M7 | quinag_encap-r6 |
 | Top register groups against the sites | within 20 ps at SS and FF | all 38 within 13.0 ps at SS and 17.3 ps at FF (r10: 17 of 38 groups outside, up to -57.5 ps) | quinag_encap-r11, `make clock-groups` |
-| Top port register skew | within 50 ps | 64.2 ps at SS and 50.3 ps at TT at u_site1.wr_valid, 1 of 2,501 port registers over; the others within 50 ps (r10: 51.8 ps) | quinag_encap-r11 |
+| Top port register skew | within 50 ps | 46.8 ps at SS, 31.4 ps at TT, 23.6 ps at FF (r10: 51.8 ps) | quinag_encap-r11 |
 | Top clock slew | at most 60 ps at TT | 43.8 ps (r10: 98.6 ps on 8 pins) | quinag_encap-r11 |
-| Top setup, routed, sign-off | slack 0 or more | func +9.1 ps at SS, shift +3,836.7 ps at SS | quinag_encap-r11 |
-| Top hold, routed, sign-off | slack 0 or more | +9.6 ps at FF and +25.5 ps at SS in both modes | quinag_encap-r11 |
-| Top hold buffers | fewer | 4,201 (r10: 3,976; r6: 8,505) | quinag_encap-r11 |
+| Top setup, routed, sign-off | slack 0 or more | func +9.1 ps at SS, shift +3,836.6 ps at SS | quinag_encap-r11 |
+| Top hold, routed, sign-off | slack 0 or more | +9.8 ps at FF and +25.5 ps at SS in both modes | quinag_encap-r11 |
+| Top hold buffers | fewer | 4,514 (r10: 3,976; r6: 8,505) | quinag_encap-r11 |
 | Top routing | M1 to M7, no violation | no router marker, DRC passes | quinag_encap-r11 |
-| Top IR drop | 1.5% of the 2.5% | 1.23% at 117.45 mW | quinag_encap-r11 |
-| Flat timing, both levels | met at all four sites | not met: func at FF -0.8 ps at u_pipe3 and -0.4 ps at u_pipe0 (header outputs to the top's header registers), func at SS met (+30.0 ps hold at the sites); with the ECO partition -14.9 ps at FF | `make flat-timing` on quinag_encap-r11 and encap_pipe-r8 |
+| Top IR drop | 1.5% of the 2.5% | 1.23% at 117.46 mW | quinag_encap-r11 |
+| Flat timing, both levels | met at all four sites | met: func at FF +4.0 ps hold, +235.1 ps setup; func at SS +9.1 ps setup, +19.6 ps hold; shift +9.8 ps hold at FF | `make flat-timing` on quinag_encap-r11 and encap_pipe-r8 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r8, quinag_encap-r11 |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch) | encap_pipe-r8, quinag_encap-r6, `make eco-function` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top FAIL on clocks alone (port register skew at one register), 28 checks passed; ECO top not signed off | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r11 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top PASS, 29 checks; ECO top: see Status | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r11 |
 
 ## Status
 
-The design is not signed off at the top. The partition passes `signoff`
-whole (run encap_pipe-r8), and so does the fill-byte ECO on it, from the
-patched tree (run encap_pipe_eco-r1).
+Both levels pass `signoff` whole: the partition in run encap_pipe-r8 and the
+top in run quinag_encap-r11 (seventh ECO round, layout of commit 271f478,
+build/signoff/quinag_encap-r11h), and the project's own checks pass on that
+build: `make flat-timing` at all four sites in both modes at SS and FF,
+`make clock-groups`, `make scan-shift`, `make floorplan-checks` and
+`make fourstate`. The fill-byte ECO on the partition passes `signoff` from the
+patched tree (run encap_pipe_eco-r1, run again on the same layout in this
+build).
 
 The top's run r11 keeps the route stage of r10 and sets the clock again on
 the extracted wires in the ECO stage, in rounds (flow/quinag_encap/eco.tcl,
 flow/quinag_encap/clock_balance.tcl; record
-runs/quinag_encap/quinag_encap-r11.rst). After five rounds the register
-groups lie within 17.3 ps of the sites (r10: 17 of 38 groups outside, up to
-57.5 ps), the shared SRAMs are advanced 86.8 to 96.1 ps at SS, the clock
-slew is at most 43.8 ps at TT, and the scan-enable slew passes. Its whole
-sign-off fails on one item: u_site1.wr_valid, a port register, arrives
-64.2 ps after the port registers' mean at SS (limit 50 ps). Flat timing
-fails at FF by 0.8 ps on partition header outputs into the top's header
-registers, which the top with the partition's view reads at +10.0 ps.
+runs/quinag_encap/quinag_encap-r11.rst). Its last round repairs hold against
+flat timing (flow/quinag_encap/flat_hold.tcl), because the partition's timing
+view reads a header output's early arrival up to 15.4 ps late at FF.
 
-A sixth round, which feeds late leaf buffers from earlier up their clock
-path and repairs the header registers' hold with 4 ps more uncertainty, is
-committed (commit dbf7c1c) and was routing when these figures were
-recorded; it has not been signed off.
-
-The fill-byte ECO's top side is a scripted hold repair on a copy of the
-baseline top's routed database with the changed partition's views
-(flow/quinag_encap/eco_hold.tcl, `make eco-top`), since flat timing with the
-ECO partition reads -14.9 ps of hold at FF on the header paths. It is
-written but has not been run, and the ECO top has not been signed off.
+These figures come from incremental runs: the rounds were added one by one,
+each run on the database of the round before it. No single build from an
+empty folder has produced them yet (section Release 1.0).
 
 Open:
 
-- The top's clocks check (port register skew at u_site1.wr_valid), and
-  flat timing at FF on the header paths (signoff/pending).
-- The ECO top: `make eco-top`, its sign-off and `make flat-timing-eco`.
-- `make handoff` has not been run, and release 1.0 has not been made.
-- The top's hold buffers grew from 3,976 (r10) to 4,201, most of them
+- The ECO top is not signed off. Flat timing of the round 7 top with the ECO
+  partition reads -15.0 ps of hold at FF, since each ECO header output has a
+  second launch register, the fill byte, and the ECO view reads its early
+  arrival up to 138.7 ps late. The ECO top's stage repairs hold against flat
+  timing (34 registers, 328 buffers) on the baseline top read from its DEF
+  with the ECO partition's LEF, which sign-off compares with the layout; its
+  router stopped improving at 23 M1 and M2 spacing violations, also with the
+  125 nets near the partitions rerouted. The first try, on a copy of the
+  database with the baseline LEF, routed clean and failed sign-off on that
+  LEF (macros) and on a missing partition run (levels, since fixed by
+  `pipe_report`). signoff/pending holds the row.
+- `make handoff` has not been run through, and release 1.0 has not been made.
+- The top's hold buffers grew from 3,976 (r10) to 4,514, most of them
   between the partitions' header outputs and the header registers.
+- The partition's timing views read hold on partition outputs better than
+  flat timing (15.4 ps at FF for the baseline, more for the ECO partition);
+  doc/integration.rst says what a chip that times through them must allow.
 
-`.ci/run` passed at commit 6b3acd6 from a fresh clone with an empty HOME in
-10 min 30 s, two make jobs of three threads each; it has not been run on
-the commits of run r11.
+`.ci/run` passed at commit f5ab5ba from a fresh clone with an empty HOME in
+7 min 17 s, two make jobs of three threads each.
 
 ## Release 1.0
 
@@ -127,9 +132,19 @@ Not made. Release 1.0 is one `make signoff` from a clean checkout with an
 empty build folder, which rebuilds both levels, the baseline and the ECO,
 and runs `signoff` and the project's own checks, followed by `signoff run
 --release` at both levels for the baseline and the ECO. A full rebuild takes
-about six hours on this machine (the partition about 75 minutes, the top
-about four and a half, the top's route stage alone about two), which did not
-fit beside the closure runs. Until it is made, the figures above come from
+longer than one working session on this machine: the partition about 50
+minutes, the top to global routing about 20, the top's route stage about two
+hours and its seven ECO rounds about three and a half, then the ECO and the
+sign-off runs. A release build was started from an empty build folder in a
+separate checkout (commits c688b1c, 271f478 and d8472e3; no file of the
+partition or of the top's stages before the ECO changed between them). It
+built the partition to its views and the top through global routing. Its
+partition netlist and fast timing view are byte for byte those of run
+encap_pipe-r8, and its top global-route database is byte for byte that of
+the build behind run quinag_encap-r11, so the stages repeat exactly at 8
+threads. Its route stage was stopped twice, once by running out of memory
+beside other runs and once by hand before the session's end, and it has
+given no sign-off figure. Until it is made, the figures above come from
 the incremental runs named in the table.
 
 ## Tools
