@@ -173,7 +173,7 @@ The ASAP7 platform and its fakeram macros are read from
 | `make eco-function` | the fill-byte patch applied to a copy of the tree, with its bench and mutants |
 | `make eco-partition` | the fill-byte ECO on the routed partition, its GDS and views |
 | `make eco-signoff` | the ECO partition's sign-off, run from the patched copy |
-| `make eco-top` | the top with the changed partition: the baseline's routed database, its GDS merged and its views timed again |
+| `make eco-top` | the top with the changed partition: the baseline's routed layout read with the changed LEF, hold repaired against flat timing, its GDS merged and its views timed again |
 | `make eco-top-signoff` | the ECO top's sign-off, run from the patched copy |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels' netlists and SPEF, baseline or ECO build |
 | `make clock-groups` | the top's register groups against the sites' registers at SS and FF |
