@@ -234,7 +234,7 @@ stated). They stand in signoff/pending too.
    * - Item
      - State
    * - ECO top
-     - Not signed off. Flat timing of the top with the ECO partition reads -15.0 ps of hold at FF on the header paths before repair. The ECO top's stage repairs hold against flat timing (34 registers, 328 buffers) on the baseline top read from its DEF with the ECO partition's LEF; its router stopped improving at 23 M1 and M2 spacing violations. A first try on a copy of the baseline database routed clean and failed sign-off on the partition LEF that the layout was made with.
+     - Not signed off. Flat timing of the top with the ECO partition reads -15.0 ps of hold at FF on the header paths before repair. The ECO top's stage repairs hold against flat timing (34 registers, 328 buffers) on the baseline top read from its DEF with the ECO partition's LEF; its router stopped improving at 23 M1 and M2 spacing violations, all on clock nets with the tree's double-spacing rule, none at a partition. A first try on a copy of the baseline database routed clean and failed sign-off on the partition LEF that the layout was made with.
    * - Hand-off folder and release 1.0
      - ``make handoff`` has not been run through, as it builds the ECO top, and release 1.0 has not been made.
    * - Hold through the partition views

@@ -29,5 +29,15 @@ the second the detailed router went from 137 violations to 23 M1 and M2
 spacing violations and stopped improving there; it was stopped by hand in
 its stubborn-tiles iterations. A third run that also rerouted the 125 nets
 with M1 or M2 wires within 0.2 um of a partition stopped at the same 23 and
-was stopped by hand too; that change was not kept. Where the 23 markers lie is not known: the router writes them at
-its end.
+was stopped by hand too; that change was not kept.
+
+A diagnostic run of the same stage with four router iterations (a copy of
+the script under the build folder, not committed) wrote the 23 markers.
+Each is a metal spacing violation (20 on M2, 3 on M1) between a clock net
+and a supply rail (20), a clock gate's pin (2) or a signal net (1): the gated clocks of the sites,
+header units and broadcast queue (for example u_site1.data_clk_north0 at
+(173.65, 214.34) um against VSS). None lies at a partition. These nets
+carry the tree's non-default rule (CTS_NDR_0, double spacing; 40 nets in
+the DEF). The round 7 database routed with none of them, so the DEF round
+trip, not the changed abstract, is where to look next.
+

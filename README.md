@@ -112,7 +112,9 @@ Open:
   timing (34 registers, 328 buffers) on the baseline top read from its DEF
   with the ECO partition's LEF, which sign-off compares with the layout; its
   router stopped improving at 23 M1 and M2 spacing violations, also with the
-  125 nets near the partitions rerouted. The first try, on a copy of the
+  125 nets near the partitions rerouted. All 23 lie on clock nets with the
+  tree's double-spacing rule, against supply rails, clock-gate pins or one signal net, none
+  at a partition, so the DEF round trip is the suspect. The first try, on a copy of the
   database with the baseline LEF, routed clean and failed sign-off on that
   LEF (macros) and on a missing partition run (levels, since fixed by
   `pipe_report`). signoff/pending holds the row.
