@@ -73,10 +73,10 @@ SETTINGS = $(VT) | $(DONT_USE) | $(RTL_PARAMS) | $(CORE_UTILIZATION) $(ASPECT_RA
 	| $(SCAN_CHAINS) $(SCAN_CHAIN_MAX) | $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) | $(HOLD_MARGIN) $(SETUP_MARGIN)
 
 # A stage reruns when the hash of its inputs changes. The stamp is rewritten
-# only then, so a new date alone rebuilds nothing.
+# only then, so a new date alone rebuilds nothing. A missing input fails.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1) ; echo '$(SETTINGS)' ; } | sha256sum > $@.new
+	@set -o pipefail; { sha256sum $(1) && echo '$(SETTINGS)' ; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -147,7 +147,26 @@ $(OUT_DIR)/$(1).odb: $(STAMPS)/$(1)
 endef
 # a build that copies a stage's database instead (the top's ECO) lists it in SKIP_STAGES
 SKIP_STAGES ?=
-$(foreach stage,$(filter-out $(SKIP_STAGES),scan_swap global_place scan_stitch resize place cts global_route route eco final),$(eval $(call stage_rule,$(stage))))
+# A level may run its eco stage in rounds (ECO_ROUNDS, a count), each a
+# session and a target of its own: round n reads the database and parasitics
+# of the round before (the route stage's for the first), is told its number
+# in ECO_ROUND, and writes eco<n>.odb and eco<n>.spef; the last writes eco.odb.
+# A stopped build then starts again at the round it was in.
+ECO_ROUNDS ?=
+$(foreach stage,$(filter-out $(SKIP_STAGES) $(if $(ECO_ROUNDS),eco),scan_swap global_place scan_stitch resize place cts global_route route eco final),$(eval $(call stage_rule,$(stage))))
+
+ifneq ($(ECO_ROUNDS),)
+STAGE_TCL_eco ?= $(FLOW_DIR)/eco.tcl
+eco_round_input = $(if $(filter 1,$(1)),route,eco$(shell expr $(1) - 1))
+eco_round_output = $(if $(filter $(ECO_ROUNDS),$(1)),eco,eco$(1))
+define eco_round_rule
+$(STAMPS)/eco$(1): $(OUT_DIR)/$(call eco_round_input,$(1)).odb FORCE
+	$$(call stamp,$$< $(OUT_DIR)/$(call eco_round_input,$(1)).spef $$(sort $$(STAGE_TCL_eco) $(FLOW_DIR)/eco.tcl) $$(STAGE_SOURCES_eco) $(OPENROAD_COMMON) $(SDC_FILES) $(BLOCK_VIEWS))
+$(OUT_DIR)/$(call eco_round_output,$(1)).odb: $(STAMPS)/eco$(1)
+	$$(call openroad,$$(STAGE_TCL_eco),eco_round$(1),ECO_ROUND=$(1))
+endef
+$(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round_rule,$(round))))
+endif
 
 # optional checks of a level on its placed database
 ifneq ($(PLACE_CHECK_TCL),)

@@ -35,6 +35,8 @@ STAGE_SOURCES_eco += flow/quinag_encap/flat_hold.tcl scripts/flat_timing.tcl $(P
 STAGE_TCL_global_route := flow/quinag_encap/global_route.tcl
 STAGE_TCL_route := flow/quinag_encap/route.tcl
 STAGE_TCL_eco := flow/quinag_encap/eco.tcl
+# seven rounds of a session each (flow/quinag_encap/eco.tcl)
+ECO_ROUNDS := 7
 PLACE_CHECK_TCL := flow/quinag_encap/checks.tcl
 
 # top signals on M1 to M7, only M7 over the partitions

@@ -13,8 +13,14 @@
 # again, the sixth feeds late leaf buffers from earlier up their clock path,
 # and the seventh repairs hold against flat timing. Each round reads the
 # extracted wires of the one before.
-set ::eco_script [file normalize [info script]]
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+#
+# Each round is a session and a make target of its own (ECO_ROUND, set by
+# the round's rule in flow/flow.mk), which writes its database and
+# parasitics, so that a stopped build starts again at the round it was in.
+if {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND) ni {1 2 3 4 5 6 7}} {
+  error "ECO_ROUND must be a round from 1 to 7"
+}
+set round $::env(ECO_ROUND)
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
 set ::clock_tree_built 1
@@ -149,12 +155,16 @@ proc eco_round {round spef balance} {
 
 # The rounds run one a session, since extraction drops the router's patches
 # from the database in memory (flow/final.tcl). Each but the last writes its
-# database and parasitics and starts the next.
+# database and then its parasitics, which the next round reads. The
+# database, make's target, takes its name last, so that a round stopped in
+# between leaves no target behind.
 proc eco_next {round} {
-  write_db $::env(OUT_DIR)/eco$round.odb
+  set db $::env(OUT_DIR)/eco$round.odb
+  file delete $db
+  write_db $db.partial
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(OUT_DIR)/eco$round.spef
-  exec env ECO_ROUND=[expr {$round + 1}] [info nameofexecutable] -no_init -no_splash -exit $::eco_script >@ stdout 2>@ stderr
+  file rename $db.partial $db
 }
 
 if {$round == 1} {

@@ -14,21 +14,10 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
 set ::clock_tree_built 1
-# The baseline's database carries the baseline partition's abstract, and
-# sign-off compares the partition's LEF with the one that the layout was made
-# with. The database is therefore built again from the baseline's DEF with
-# the changed partition's LEF; placement, wires, blockages and rules come
-# with the DEF. The rest is as load_stage (flow/load.tcl).
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(OUT_DIR)/start.def
-read_constraints
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PLATFORM_DIR)/fastroute.tcl
-set_wire_rc -clock -layer M5
+# The start database is the baseline's final database with the changed
+# partition's abstract (eco_abstract.py), which sign-off compares with the
+# partition's LEF.
+load_stage $::env(OUT_DIR)/start.odb
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 foreach corner {slow fast} {
