@@ -101,7 +101,9 @@ eco-partition: eco-synth flow-$(PARTITION)
 
 # The ECO is signed off from the patched tree, so that the design, the bench and
 # the RTL are the patched ones, and the build is named by its absolute path
-# (-D eco). No shared lock lies beside the tree, so the lock is compared from
+# (-D eco). The next target that lays the tree anew drops its files, so the
+# tree's runs/signoff.csv, which a run with --record writes, is copied into
+# the run's folder. No shared lock lies beside the tree, so the lock is compared from
 # the checkout first. By hand, after make eco-partition:
 #   signoff run signoff/encap_pipe_eco.toml --only lock --out build/eco/signoff-lock
 #   cd build/eco/tree && signoff run signoff/encap_pipe_eco.toml -D eco=$PWD/.. --out $PWD/../signoff
@@ -109,6 +111,7 @@ eco-signoff: eco-tree
 	$(SIGNOFF) signoff/$(PARTITION)_eco.toml --only lock --out $(ECO_OUT)/signoff-lock
 	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(PARTITION)_eco.toml -D eco=$(abspath $(ECO_OUT)) \
 		--out $(abspath $(ECO_OUT))/signoff
+	cp $(ECO_TREE)/runs/signoff.csv $(ECO_OUT)/signoff/signoff.csv
 
 # The top is not changed by the ECO. It is signed off again from the patched
 # tree with the changed partition's views and a GDS merged with them.
@@ -123,6 +126,7 @@ eco-top-signoff: eco-tree
 	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(TOP)_eco.toml -D top_build=$(abspath $(ECO_OUT))/$(TOP) \
 		-D pipe_views=$(abspath $(ECO_OUT))/$(PARTITION) -D pipe_report=$(abspath $(ECO_OUT))/signoff/report.json \
 		-D base_top=$(abspath build/$(TOP)) --out $(abspath $(ECO_OUT))/$(TOP)-signoff
+	cp $(ECO_TREE)/runs/signoff.csv $(ECO_OUT)/$(TOP)-signoff/signoff.csv
 
 # full build, partition first
 flow-$(PARTITION):
