@@ -137,8 +137,9 @@ flow-$(TOP): flow-$(PARTITION)
 
 # Hand-off: the views of both levels, for the baseline and the fill-byte ECO,
 # in one folder (HANDOFF), with the ECO's routed partition database. The
-# partition's budgets are written out as one SDC a mode, with the shared file
-# that the mode's SDC sources spliced in.
+# constraints of each level and the partition's budgets are written out as
+# one SDC a mode, with the shared file that the mode's SDC sources spliced
+# in. That file still sources the sign-off tool's SDC helpers (at_mean_arrival).
 HANDOFF ?= build/handoff
 HANDOFF_VIEWS = final.gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v \
 	$(1)_slow.spef $(1)_typical.spef $(1)_fast.spef
@@ -149,10 +150,15 @@ handoff: flow-$(TOP) eco-top
 		for level in $(PARTITION) $(TOP); do \
 			if [ $$release = baseline ]; then source=build/$$level; else source=$(ECO_OUT)/$$level; fi; \
 			mkdir -p $(HANDOFF)/$$release/$$level; \
-			for view in $(call HANDOFF_VIEWS,$$level); do \
+			for view in $(call HANDOFF_VIEWS,$${level}); do \
 				cp $$source/$$view $(HANDOFF)/$$release/$$level/ || exit 1; \
 			done; \
-			cp constraints/$${level}_*.sdc $(HANDOFF)/$$release/$$level/ || exit 1; \
+			for mode in func shift; do \
+				{ echo "# $$level in $$mode mode, written by make handoff from"; \
+				  echo "# constraints/$${level}_$$mode.sdc and constraints/$${level}_common.sdc."; \
+				  sed -e "/^source constraints\/$${level}_common.sdc/{r constraints/$${level}_common.sdc" -e 'd}' \
+					constraints/$${level}_$$mode.sdc; } > $(HANDOFF)/$$release/$$level/$${level}_$$mode.sdc || exit 1; \
+			done; \
 		done; \
 		for mode in func shift; do \
 			{ echo "# Budgets of $(PARTITION) in $$mode mode, written by make handoff from"; \
