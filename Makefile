@@ -6,6 +6,8 @@ TOP := quinag_encap
 LEVELS := $(PARTITION) $(TOP)
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 SIGNOFF := signoff run
+# the lock comparison alone, which has no figure to record
+SIGNOFF_LOCK := signoff run
 OPENROAD_PYTHON := openroad -no_init -no_splash -threads 1 -python -exit
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
@@ -108,7 +110,7 @@ eco-partition: eco-synth flow-$(PARTITION)
 #   signoff run signoff/encap_pipe_eco.toml --only lock --out build/eco/signoff-lock
 #   cd build/eco/tree && signoff run signoff/encap_pipe_eco.toml -D eco=$PWD/.. --out $PWD/../signoff
 eco-signoff: eco-tree
-	$(SIGNOFF) signoff/$(PARTITION)_eco.toml --only lock --out $(ECO_OUT)/signoff-lock
+	$(SIGNOFF_LOCK) signoff/$(PARTITION)_eco.toml --only lock --out $(ECO_OUT)/signoff-lock
 	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(PARTITION)_eco.toml -D eco=$(abspath $(ECO_OUT)) \
 		--out $(abspath $(ECO_OUT))/signoff
 	cp $(ECO_TREE)/runs/signoff.csv $(ECO_OUT)/signoff/signoff.csv
@@ -122,7 +124,7 @@ eco-top: eco-partition flow-$(TOP)
 		$(ECO_OUT)/$(TOP)/final.gds views
 
 eco-top-signoff: eco-tree
-	$(SIGNOFF) signoff/$(TOP)_eco.toml --only lock --out $(ECO_OUT)/$(TOP)-signoff-lock
+	$(SIGNOFF_LOCK) signoff/$(TOP)_eco.toml --only lock --out $(ECO_OUT)/$(TOP)-signoff-lock
 	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(TOP)_eco.toml -D top_build=$(abspath $(ECO_OUT))/$(TOP) \
 		-D pipe_views=$(abspath $(ECO_OUT))/$(PARTITION) -D pipe_report=$(abspath $(ECO_OUT))/signoff/report.json \
 		-D base_top=$(abspath build/$(TOP)) --out $(abspath $(ECO_OUT))/$(TOP)-signoff
