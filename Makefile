@@ -78,6 +78,9 @@ eco-tree:
 	mkdir -p $(ECO_TREE)
 	git archive HEAD | tar -x -C $(ECO_TREE)
 	patch -p1 -d $(ECO_TREE) --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+	mkdir -p $(ECO_TREE)/build/eco $(ECO_OUT)/$(PARTITION) $(ECO_OUT)/$(TOP) $(ECO_OUT)/signoff
+	for folder in $(PARTITION) $(TOP) signoff; do ln -s $(abspath $(ECO_OUT))/$$folder $(ECO_TREE)/build/eco/$$folder; done
+	ln -s $(abspath build/$(TOP)) $(ECO_TREE)/build/$(TOP)
 
 eco-function: eco-tree
 	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/test_model.py
@@ -102,16 +105,19 @@ eco-partition: eco-synth flow-$(PARTITION)
 		ECO_BASE=$(ECO_BASE) final views
 
 # The ECO is signed off from the patched tree, so that the design, the bench and
-# the RTL are the patched ones, and the build is named by its absolute path
-# (-D eco). The next target that lays the tree anew drops its files, so the
+# the RTL are the patched ones. The tree names the ECO's build folders through
+# links under its own build/eco, and the baseline top through build/quinag_encap,
+# since a sign-off run records the hash of an input only under a path inside
+# the project, and the top's levels check needs the partition run's record of
+# its GDS. The next target that lays the tree anew drops its files, so the
 # tree's runs/signoff.csv, which a run with --record writes, is copied into
 # the run's folder. No shared lock lies beside the tree, so the lock is compared from
 # the checkout first. By hand, after make eco-partition:
 #   signoff run signoff/encap_pipe_eco.toml --only lock --out build/eco/signoff-lock
-#   cd build/eco/tree && signoff run signoff/encap_pipe_eco.toml -D eco=$PWD/.. --out $PWD/../signoff
+#   cd build/eco/tree && signoff run signoff/encap_pipe_eco.toml --out $PWD/../signoff
 eco-signoff: eco-tree
 	$(SIGNOFF_LOCK) signoff/$(PARTITION)_eco.toml --only lock --out $(ECO_OUT)/signoff-lock
-	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(PARTITION)_eco.toml -D eco=$(abspath $(ECO_OUT)) \
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(PARTITION)_eco.toml -D eco=build/eco \
 		--out $(abspath $(ECO_OUT))/signoff
 	cp $(ECO_TREE)/runs/signoff.csv $(ECO_OUT)/signoff/signoff.csv
 
@@ -125,9 +131,9 @@ eco-top: eco-partition flow-$(TOP)
 
 eco-top-signoff: eco-tree
 	$(SIGNOFF_LOCK) signoff/$(TOP)_eco.toml --only lock --out $(ECO_OUT)/$(TOP)-signoff-lock
-	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(TOP)_eco.toml -D top_build=$(abspath $(ECO_OUT))/$(TOP) \
-		-D pipe_views=$(abspath $(ECO_OUT))/$(PARTITION) -D pipe_report=$(abspath $(ECO_OUT))/signoff/report.json \
-		-D base_top=$(abspath build/$(TOP)) --out $(abspath $(ECO_OUT))/$(TOP)-signoff
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(TOP)_eco.toml -D top_build=build/eco/$(TOP) \
+		-D pipe_views=build/eco/$(PARTITION) -D pipe_report=build/eco/signoff/report.json \
+		-D base_top=build/$(TOP) --out $(abspath $(ECO_OUT))/$(TOP)-signoff
 	cp $(ECO_TREE)/runs/signoff.csv $(ECO_OUT)/$(TOP)-signoff/signoff.csv
 
 # full build, partition first
