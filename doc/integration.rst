@@ -196,7 +196,8 @@ takes a second launch register, the fill byte, and flat timing read
 ``hdr_data`` bits of the top's header registers up to 138.7 ps worse than
 the top with the ECO views (34 registers under 4 ps, flat timing of the
 round 7 top with the ECO partition, ``make eco-top``). Hold into the ECO
-partition's outputs must be judged flat.
+partition's outputs must be judged flat. After the ECO top's repair, flat
+timing reads +4.1 ps of hold at FF in func mode (run quinag_encap_eco-r3).
 
 Power
 -----
@@ -225,7 +226,10 @@ Open items
 
 These items are open at the hand-off, each with its best figure (run
 quinag_encap-r11, seventh ECO round, with partition run encap_pipe-r8, unless
-stated). They stand in signoff/pending too.
+stated). None is a sign-off item: both levels pass ``signoff`` for the
+baseline (runs encap_pipe-r8 and quinag_encap-r11) and for the fill-byte ECO
+(runs encap_pipe_eco-r1 and quinag_encap_eco-r4), and signoff/pending is
+empty.
 
 .. list-table::
    :header-rows: 1
@@ -233,10 +237,10 @@ stated). They stand in signoff/pending too.
 
    * - Item
      - State
-   * - ECO top
-     - Not signed off. Flat timing of the top with the ECO partition reads -15.0 ps of hold at FF on the header paths before repair. The ECO top's stage repairs hold against flat timing (34 registers, 328 buffers) on the baseline top read from its DEF with the ECO partition's LEF; its router stopped improving at 23 M1 and M2 spacing violations, all on clock nets with the tree's double-spacing rule, none at a partition. A first try on a copy of the baseline database routed clean and failed sign-off on the partition LEF that the layout was made with.
-   * - Hand-off folder and release 1.0
-     - ``make handoff`` has not been run through, as it builds the ECO top, and release 1.0 has not been made.
+   * - Release 1.0
+     - Not made: the release build from an empty folder is under way and has given no sign-off figure yet. The figures of these notes come from the incremental runs named with them.
+   * - Hand-off SDC
+     - The SDCs of the hand-off source the sign-off tool's SDC helpers for ``at_mean_arrival``, which sets the port delays from the mean clock arrival at the level's registers; a chip flow needs that procedure, or the delays written out, to read them.
    * - Hold through the partition views
      - The views read hold on partition outputs up to 15.4 ps (baseline) and 138.7 ps (ECO) better than flat timing at FF; see Hold through the partition's timing views.
 
@@ -264,7 +268,7 @@ the top signed off again with it, and copies their views into
    * - ``eco/encap_pipe``
      - The partition after the fill-byte ECO, and its routed database ``encap_pipe_eco.odb``
    * - ``eco/quinag_encap``
-     - The baseline top's layout read with the changed partition's LEF, with hold buffers added against flat timing, its GDS merged with the changed partition, and its views timed with the changed partition's
+     - The baseline top's routed database with the changed partition's abstract swapped in, with hold buffers added against flat timing, its GDS merged with the changed partition, and its views timed with the changed partition's
 
 Each level's folder holds these views:
 
@@ -283,17 +287,18 @@ Each level's folder holds these views:
    * - ``<level>.v``
      - Routed Verilog netlist with the scan chains stitched
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - Extracted parasitics, one file per corner
-   * - ``<level>_common.sdc``, ``_func.sdc``, ``_shift.sdc``
-     - Constraints of the ``func`` and ``shift`` modes
+     - Extracted parasitics under each corner's name; the three files are one extraction, since the kit's extraction rules have one RC corner, and differ only in their date line
+   * - ``<level>_func.sdc``, ``_shift.sdc``
+     - Constraints of the ``func`` and ``shift`` modes, each with the level's shared SDC spliced in; they source the sign-off tool's SDC helpers for ``at_mean_arrival`` (see Open items)
    * - ``encap_pipe_budgets_func.sdc``, ``_shift.sdc``
      - The partition's budgets, one self-contained SDC a mode
 
 Each view comes from the flow's stages: the GDS from the ``final`` stage, the
 abstract, timing models, netlist and parasitics from the ``views`` stage, one
 corner a session. The ECO partition is built by a scripted stage on a copy of
-the baseline's routed database (``make eco-partition``); the ECO top reads
-the baseline top's routed DEF with the changed partition's LEF, takes hold
+the baseline's routed database (``make eco-partition``); the ECO top takes
+a copy of the baseline top's final database with the changed partition's
+abstract swapped in (``flow/quinag_encap/eco_abstract.py``), takes hold
 buffers against flat timing, and is merged and modelled again with the
 changed partition (``make eco-top``). The partition views are built first,
 since the top reads the partition's LEF, Liberty and GDS. ``signoff`` times

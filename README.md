@@ -46,8 +46,11 @@ from run quinag_encap-r11 (layout of commit 271f478, ECO rounds 1 to 7,
 `signoff run signoff/quinag_encap.toml --record`, build/signoff/quinag_encap-r11h):
 the route stage of run r10, with the ECO stage's clock balance on the
 extracted wires and a last hold repair against flat timing, in seven rounds
-(runs/quinag_encap/quinag_encap-r11.rst). These are incremental runs, not
-the release build (section Release 1.0).
+(runs/quinag_encap/quinag_encap-r11.rst). The ECO top's come from run
+quinag_encap_eco-r3 (layout, commit 463f263, `make eco-top`) and its
+sign-off quinag_encap_eco-r4 (commit 5f6f53c, `make eco-top-signoff` with
+`--record`). These are incremental runs, not the release build (section
+Release 1.0).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -79,18 +82,22 @@ the release build (section Release 1.0).
 | Flat timing, both levels | met at all four sites | met: func at FF +4.0 ps hold, +235.1 ps setup; func at SS +9.1 ps setup, +19.6 ps hold; shift +9.8 ps hold at FF | `make flat-timing` on quinag_encap-r11 and encap_pipe-r8 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r8, quinag_encap-r11 |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch) | encap_pipe-r8, quinag_encap-r6, `make eco-function` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top PASS, 29 checks; ECO top: see Status | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r11 |
+| ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +9.2 ps at SS, hold +9.8 ps at FF; flat func at FF +4.1 ps hold (-15.0 ps before its repair), func at SS +9.2 ps setup, shift +9.8 ps hold at FF | quinag_encap_eco-r3, -r4, `make flat-timing-eco` |
+| ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 268 cells added; no router marker, DRC and LVS pass; IR drop 1.23% at 117.69 mW | quinag_encap_eco-r3, -r4 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top PASS, 29 checks; ECO top PASS, 29 checks | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r11, quinag_encap_eco-r4 |
 
 ## Status
 
-Both levels pass `signoff` whole: the partition in run encap_pipe-r8 and the
-top in run quinag_encap-r11 (seventh ECO round, layout of commit 271f478,
-build/signoff/quinag_encap-r11h), and the project's own checks pass on that
-build: `make flat-timing` at all four sites in both modes at SS and FF,
-`make clock-groups`, `make scan-shift`, `make floorplan-checks` and
-`make fourstate`. The fill-byte ECO on the partition passes `signoff` from the
-patched tree (run encap_pipe_eco-r1, run again on the same layout in this
-build).
+Both levels pass `signoff` whole, for the baseline and for the fill-byte
+ECO: the partition in run encap_pipe-r8, the top in run quinag_encap-r11
+(seventh ECO round, layout of commit 271f478, build/signoff/quinag_encap-r11h),
+the ECO partition in run encap_pipe_eco-r1 (run again from the patched tree
+at commit 5f6f53c) and the ECO top in run quinag_encap_eco-r4 (layout of
+run quinag_encap_eco-r3, commit 463f263). The project's own checks pass on
+the baseline build: `make flat-timing` at all four sites in both modes at SS
+and FF, `make clock-groups`, `make scan-shift`, `make floorplan-checks` and
+`make fourstate`; `make flat-timing-eco` passes on the ECO build.
+signoff/pending is empty.
 
 The top's run r11 keeps the route stage of r10 and sets the clock again on
 the extracted wires in the ECO stage, in rounds (flow/quinag_encap/eco.tcl,
@@ -99,31 +106,38 @@ runs/quinag_encap/quinag_encap-r11.rst). Its last round repairs hold against
 flat timing (flow/quinag_encap/flat_hold.tcl), because the partition's timing
 view reads a header output's early arrival up to 15.4 ps late at FF.
 
+The ECO top (record runs/quinag_encap/quinag_encap_eco.rst) is a copy of the
+baseline top's final database with the changed partition's abstract swapped
+in (flow/quinag_encap/eco_abstract.py, checked against the LEF), then a hold
+repair against flat timing with the changed partition and an incremental
+route. An earlier try that read the baseline's DEF with the changed LEF left
+23 spacing violations on the tree's double-spaced clock nets; the copy of the
+database routes with none.
+
 These figures come from incremental runs: the rounds were added one by one,
-each run on the database of the round before it. No single build from an
-empty folder has produced them yet (section Release 1.0).
+each run on the database of the round before it. The release build from an
+empty folder is under way and has not yet given a figure (section
+Release 1.0).
 
 Open:
 
-- The ECO top is not signed off. Flat timing of the round 7 top with the ECO
-  partition reads -15.0 ps of hold at FF, since each ECO header output has a
-  second launch register, the fill byte, and the ECO view reads its early
-  arrival up to 138.7 ps late. The ECO top's stage repairs hold against flat
-  timing (34 registers, 328 buffers) on the baseline top read from its DEF
-  with the ECO partition's LEF, which sign-off compares with the layout; its
-  router stopped improving at 23 M1 and M2 spacing violations, also with the
-  125 nets near the partitions rerouted. All 23 lie on clock nets with the
-  tree's double-spacing rule, against supply rails, clock-gate pins or one signal net, none
-  at a partition, so the DEF round trip is the suspect. The first try, on a copy of the
-  database with the baseline LEF, routed clean and failed sign-off on that
-  LEF (macros) and on a missing partition run (levels, since fixed by
-  `pipe_report`). signoff/pending holds the row.
-- `make handoff` has not been run through, and release 1.0 has not been made.
+- Release 1.0 has not been made.
 - The top's hold buffers grew from 3,976 (r10) to 4,514, most of them
-  between the partitions' header outputs and the header registers.
+  between the partitions' header outputs and the header registers; the ECO
+  top adds 268 more cells.
 - The partition's timing views read hold on partition outputs better than
-  flat timing (15.4 ps at FF for the baseline, more for the ECO partition);
-  doc/integration.rst says what a chip that times through them must allow.
+  flat timing (15.4 ps at FF for the baseline, 138.7 ps for the ECO
+  partition); doc/integration.rst says what a chip that times through them
+  must allow.
+- The ECO top's hold repair sets each register's gap to flat timing as hold
+  uncertainty on its clock pin, which also tightens the register's scan-input
+  path; the repair reported that it could not meet its margin there
+  (-38.4 ps with the gap applied). Flat timing after it reads +4.1 ps.
+- The hand-off SDCs source the sign-off tool's SDC helpers for
+  `at_mean_arrival`, so they are not self-contained.
+- `make handoff` ran through on the incremental build (with the baseline top
+  and the ECO top taken as built, `-o flow-quinag_encap -o eco-top`), after a
+  fix of its copy loop; it has not yet run inside a full `make signoff`.
 
 `.ci/run` passed at commit f5ab5ba from a fresh clone with an empty HOME in
 7 min 17 s, two make jobs of three threads each.
@@ -135,19 +149,24 @@ empty build folder, which rebuilds both levels, the baseline and the ECO,
 and runs `signoff` and the project's own checks, followed by `signoff run
 --release` at both levels for the baseline and the ECO. A full rebuild takes
 longer than one working session on this machine: the partition about 50
-minutes, the top to global routing about 20, the top's route stage about two
-hours and its seven ECO rounds about three and a half, then the ECO and the
-sign-off runs. A release build was started from an empty build folder in a
-separate checkout (commits c688b1c, 271f478 and d8472e3; no file of the
-partition or of the top's stages before the ECO changed between them). It
-built the partition to its views and the top through global routing. Its
-partition netlist and fast timing view are byte for byte those of run
-encap_pipe-r8, and its top global-route database is byte for byte that of
-the build behind run quinag_encap-r11, so the stages repeat exactly at 8
-threads. Its route stage was stopped twice, once by running out of memory
-beside other runs and once by hand before the session's end, and it has
-given no sign-off figure. Until it is made, the figures above come from
-the incremental runs named in the table.
+minutes, the top to global routing about 20, the top's route stage 70 to 120
+minutes, and each of its seven ECO rounds 35 to 55 minutes, then the ECO
+partition, the ECO top and the sign-off runs. Since commit 463f263 each ECO
+round of the top is a make target of its own, so a stopped build starts again
+at the round it was in, and a stage reruns only when the content of its
+inputs changes.
+
+The release build runs in a separate checkout with a build folder that
+started empty (commits c688b1c to 5f6f53c; none of them changed a file that
+a finished stage reads). So far it has built the partition to its views, the
+ECO partition, and the top through its third ECO round. Each of these that
+was compared is byte for byte the incremental build's: the partition's
+netlist, database and views, the ECO partition's database, netlist, LEF and
+Liberty (its SPEF differs in the date line, its GDS in the time stamps), and
+the top's global-route, route and first three ECO round databases, so the
+stages repeat exactly at 8 threads. It has given no sign-off figure yet.
+Until it is made, the figures above come from the incremental runs named in
+the table.
 
 ## Tools
 
@@ -170,12 +189,12 @@ The ASAP7 platform and its fakeram macros are read from
 |---|---|
 | `make ci` | the test command, run by `.ci/run` |
 | `make flow-encap_pipe` | the partition to GDS and its hand-off views |
-| `make handoff` | both levels and the fill-byte ECO to GDS and views, copied into build/handoff with the partition budgets as SDC |
+| `make handoff` | both levels and the fill-byte ECO to GDS and views, copied into build/handoff (the hand-off folder) with each level's SDC and the partition budgets |
 | `make signoff` | everything `make handoff` builds, then `signoff` at both levels for the baseline and the ECO and the project's own checks |
 | `make eco-function` | the fill-byte patch applied to a copy of the tree, with its bench and mutants |
 | `make eco-partition` | the fill-byte ECO on the routed partition, its GDS and views |
 | `make eco-signoff` | the ECO partition's sign-off, run from the patched copy |
-| `make eco-top` | the top with the changed partition: the baseline's routed layout read with the changed LEF, hold repaired against flat timing, its GDS merged and its views timed again |
+| `make eco-top` | the top with the changed partition: the baseline's final database with the changed partition's abstract swapped in, hold repaired against flat timing, its GDS merged and its views timed again |
 | `make eco-top-signoff` | the ECO top's sign-off, run from the patched copy |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels' netlists and SPEF, baseline or ECO build |
 | `make clock-groups` | the top's register groups against the sites' registers at SS and FF |
