@@ -139,8 +139,9 @@ Open:
   and the ECO top taken as built, `-o flow-quinag_encap -o eco-top`), after a
   fix of its copy loop; it has not yet run inside a full `make signoff`.
 
-`.ci/run` passed at commit f5ab5ba from a fresh clone with an empty HOME in
-7 min 17 s, two make jobs of three threads each.
+`.ci/run` passed at commit 4a836d8 from a fresh clone with an empty HOME in
+10 min 48 s, two make jobs of three threads each, beside the release build's
+ECO rounds.
 
 ## Release 1.0
 
