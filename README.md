@@ -160,11 +160,11 @@ inputs changes.
 The release build runs in a separate checkout with a build folder that
 started empty (commits c688b1c to 5f6f53c; none of them changed a file that
 a finished stage reads). So far it has built the partition to its views, the
-ECO partition, and the top through its fifth ECO round. Each of these that
+ECO partition, and the top through its sixth ECO round. Each of these that
 was compared is byte for byte the incremental build's: the partition's
 netlist, database and views, the ECO partition's database, netlist, LEF and
 Liberty (its SPEF differs in the date line, its GDS in the time stamps), and
-the top's global-route, route and first five ECO round databases, so the
+the top's global-route, route and first six ECO round databases, so the
 stages repeat exactly at 8 threads. It has given no sign-off figure yet.
 Until it is made, the figures above come from the incremental runs named in
 the table.
