@@ -178,17 +178,36 @@ handoff: flow-$(TOP) eco-top
 	cp $(ECO_OUT)/$(PARTITION)/final.odb $(HANDOFF)/eco/$(PARTITION)/$(PARTITION)_eco.odb
 	@echo "hand-off views in $(HANDOFF)"
 
-# every step runs even after a failure, and the target fails at the end if any step did
+# Every step runs even after a failure, and the target fails at the end if any
+# step did. The steps run side by side (SIGNOFF_JOBS), each with its log in
+# build/signoff-steps; the top's run waits for the partition's, whose report it
+# reads, and the ECO top's for the ECO partition's, since both lay the patched
+# tree anew.
 SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks scan-shift flat-timing clock-groups fourstate \
 	eco-signoff eco-top-signoff flat-timing-eco
+SIGNOFF_JOBS ?= 4
+STEP_DIR := build/signoff-steps
 
 signoff: handoff
+	@rm -rf $(STEP_DIR); mkdir -p $(STEP_DIR)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		[ -f $(STEP_DIR)/$$step.pass ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
+
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
+step-signoff-top: step-signoff-partition
+step-eco-top-signoff: step-eco-signoff
+$(addprefix step-,$(SIGNOFF_STEPS)): step-%:
+	@echo "$*: started $$(date -u +%H:%M:%S)"
+	@if $(MAKE) --no-print-directory $* > $(STEP_DIR)/$*.log 2>&1; then \
+		touch $(STEP_DIR)/$*.pass; echo "$*: passed $$(date -u +%H:%M:%S)"; \
+	else \
+		echo "$*: FAILED $$(date -u +%H:%M:%S), log $(STEP_DIR)/$*.log"; tail -20 $(STEP_DIR)/$*.log; \
+	fi
 
 signoff-partition:
 	$(SIGNOFF) signoff/$(PARTITION).toml
@@ -252,4 +271,4 @@ fourstate:
 	$(PYTHON) scripts/four_state.py
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) ci checks scan flat fourstate signoff)
+	rm -rf $(addprefix build/,$(LEVELS) ci checks scan flat fourstate signoff signoff-steps)
