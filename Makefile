@@ -117,7 +117,7 @@ eco-partition: eco-synth flow-$(PARTITION)
 #   cd build/eco/tree && signoff run signoff/encap_pipe_eco.toml --out $PWD/../signoff
 eco-signoff: eco-tree
 	$(SIGNOFF_LOCK) signoff/$(PARTITION)_eco.toml --only lock --out $(ECO_OUT)/signoff-lock
-	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(PARTITION)_eco.toml -D eco=build/eco \
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(PARTITION)_eco.toml -D eco=build/eco -j $(SIGNOFF_CORES) \
 		--out $(abspath $(ECO_OUT))/signoff
 	cp $(ECO_TREE)/runs/signoff.csv $(ECO_OUT)/signoff/signoff.csv
 
@@ -133,7 +133,7 @@ eco-top-signoff: eco-tree
 	$(SIGNOFF_LOCK) signoff/$(TOP)_eco.toml --only lock --out $(ECO_OUT)/$(TOP)-signoff-lock
 	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(TOP)_eco.toml -D top_build=build/eco/$(TOP) \
 		-D pipe_views=build/eco/$(PARTITION) -D pipe_report=build/eco/signoff/report.json \
-		-D base_top=build/$(TOP) --out $(abspath $(ECO_OUT))/$(TOP)-signoff
+		-D base_top=build/$(TOP) -j $(SIGNOFF_CORES) --out $(abspath $(ECO_OUT))/$(TOP)-signoff
 	cp $(ECO_TREE)/runs/signoff.csv $(ECO_OUT)/$(TOP)-signoff/signoff.csv
 
 # full build, partition first
@@ -179,18 +179,17 @@ handoff: flow-$(TOP) eco-top
 	@echo "hand-off views in $(HANDOFF)"
 
 # Every step runs even after a failure, and the target fails at the end if any
-# step did. The steps run side by side (SIGNOFF_JOBS), each with its log in
-# build/signoff-steps; the top's run waits for the partition's, whose report it
+# step did. Each step starts as soon as the build that it reads is there, side by
+# side with the rest of the build (make -j), and writes its log to
+# build/signoff-steps. The top's run waits for the partition's, whose report it
 # reads, and the ECO top's for the ECO partition's, since both lay the patched
-# tree anew.
+# tree anew. SIGNOFF_CORES caps each sign-off run's cores.
 SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks scan-shift flat-timing clock-groups fourstate \
 	eco-signoff eco-top-signoff flat-timing-eco
-SIGNOFF_JOBS ?= 4
+SIGNOFF_CORES ?= 4
 STEP_DIR := build/signoff-steps
 
-signoff: handoff
-	@rm -rf $(STEP_DIR); mkdir -p $(STEP_DIR)
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
+signoff: handoff $(addprefix step-,$(SIGNOFF_STEPS))
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		[ -f $(STEP_DIR)/$$step.pass ] || failed="$$failed $$step"; \
@@ -199,9 +198,14 @@ signoff: handoff
 	echo "every sign-off step passed"
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
+step-signoff-partition: flow-$(PARTITION)
+step-signoff-top step-floorplan-checks step-scan-shift step-flat-timing step-clock-groups: flow-$(TOP)
 step-signoff-top: step-signoff-partition
+step-eco-signoff: eco-partition
+step-eco-top-signoff step-flat-timing-eco: eco-top
 step-eco-top-signoff: step-eco-signoff
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
+	@mkdir -p $(STEP_DIR); rm -f $(STEP_DIR)/$*.pass
 	@echo "$*: started $$(date -u +%H:%M:%S)"
 	@if $(MAKE) --no-print-directory $* > $(STEP_DIR)/$*.log 2>&1; then \
 		touch $(STEP_DIR)/$*.pass; echo "$*: passed $$(date -u +%H:%M:%S)"; \
@@ -210,10 +214,10 @@ $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 	fi
 
 signoff-partition:
-	$(SIGNOFF) signoff/$(PARTITION).toml
+	$(SIGNOFF) signoff/$(PARTITION).toml -j $(SIGNOFF_CORES)
 
 signoff-top:
-	$(SIGNOFF) signoff/$(TOP).toml
+	$(SIGNOFF) signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 
 floorplan-checks:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PARTITION) build/$(PARTITION)/final.odb \
