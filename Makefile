@@ -213,6 +213,26 @@ $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 		echo "$*: FAILED $$(date -u +%H:%M:%S), log $(STEP_DIR)/$*.log"; tail -20 $(STEP_DIR)/$*.log; \
 	fi
 
+# Release bars (signoff run --release) at both levels, for the baseline and the
+# ECO, on what make signoff built and signed off; each run in a folder of its
+# own under build/release. The tops' levels check reads the partition runs of
+# make signoff. Every run is made even after a failure.
+RELEASE_OUT := build/release
+RELEASE_SIGNOFF := signoff run --release -j $(SIGNOFF_CORES)
+
+.PHONY: release
+release: eco-tree
+	@mkdir -p $(RELEASE_OUT); failed=""; \
+	$(RELEASE_SIGNOFF) signoff/$(PARTITION).toml --out $(RELEASE_OUT)/$(PARTITION) || failed="$$failed $(PARTITION)"; \
+	$(RELEASE_SIGNOFF) signoff/$(TOP).toml --out $(RELEASE_OUT)/$(TOP) || failed="$$failed $(TOP)"; \
+	( cd $(ECO_TREE) && $(RELEASE_SIGNOFF) signoff/$(PARTITION)_eco.toml -D eco=build/eco \
+		--out $(abspath $(RELEASE_OUT))/$(PARTITION)_eco ) || failed="$$failed $(PARTITION)_eco"; \
+	( cd $(ECO_TREE) && $(RELEASE_SIGNOFF) signoff/$(TOP)_eco.toml -D top_build=build/eco/$(TOP) \
+		-D pipe_views=build/eco/$(PARTITION) -D pipe_report=build/eco/signoff/report.json \
+		-D base_top=build/$(TOP) --out $(abspath $(RELEASE_OUT))/$(TOP)_eco ) || failed="$$failed $(TOP)_eco"; \
+	if [ -n "$$failed" ]; then echo "release bars failed:$$failed"; exit 1; fi; \
+	echo "release bars passed at both levels, baseline and ECO"
+
 signoff-partition:
 	$(SIGNOFF) signoff/$(PARTITION).toml -j $(SIGNOFF_CORES)
 
@@ -275,4 +295,4 @@ fourstate:
 	$(PYTHON) scripts/four_state.py
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) ci checks scan flat fourstate signoff signoff-steps)
+	rm -rf $(addprefix build/,$(LEVELS) ci checks scan flat fourstate signoff signoff-steps release)

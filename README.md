@@ -198,7 +198,8 @@ The ASAP7 platform and its fakeram macros are read from
 | `make ci` | the test command, run by `.ci/run` |
 | `make flow-encap_pipe` | the partition to GDS and its hand-off views |
 | `make handoff` | both levels and the fill-byte ECO to GDS and views, copied into build/handoff (the hand-off folder) with each level's SDC and the partition budgets |
-| `make signoff` | everything `make handoff` builds, then `signoff` at both levels for the baseline and the ECO and the project's own checks |
+| `make -j4 signoff` | everything `make handoff` builds, and `signoff` at both levels for the baseline and the ECO with the project's own checks, each step as soon as the build that it reads is there; each step's log is in build/signoff-steps, and the target fails with the list of failed steps |
+| `make release` | after `make signoff`: `signoff run --release` at both levels for the baseline and the ECO, each in its own folder under build/release |
 | `make eco-function` | the fill-byte patch applied to a copy of the tree, with its bench and mutants |
 | `make eco-partition` | the fill-byte ECO on the routed partition, its GDS and views |
 | `make eco-signoff` | the ECO partition's sign-off, run from the patched copy |
