@@ -146,13 +146,46 @@ flow-$(TOP): flow-$(PARTITION)
 # Hand-off: the views of both levels, for the baseline and the fill-byte ECO,
 # in one folder (HANDOFF), with the ECO's routed partition database. The
 # constraints of each level and the partition's budgets are written out as
-# one SDC a mode, with the shared file that the mode's SDC sources spliced
-# in. That file still sources the sign-off tool's SDC helpers (at_mean_arrival).
+# one self-contained SDC a mode: the files that the mode's SDC sources are
+# spliced in, and the sign-off tool's at_mean_arrival is replaced by the
+# reference register that it chose on the routed level with its parasitics at
+# the slow, typical and fast corners (flow/handoff_arrival.tcl,
+# scripts/handoff_sdc.py). A second session reads the written SDC without the
+# tool's helpers and fails unless its worst setup and hold slacks at the three
+# corners equal those of the project's SDC.
 HANDOFF ?= build/handoff
+HANDOFF_SDC_DIR := build/handoff-sdc
 HANDOFF_VIEWS = final.gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v \
 	$(1)_slow.spef $(1)_typical.spef $(1)_fast.spef
+HANDOFF_SDCS := $(foreach release,baseline eco,$(foreach level,$(LEVELS),$(foreach mode,func shift,\
+	$(HANDOFF_SDC_DIR)/$(release)/$(level)_$(mode).sdc)))
+# the build of each release and level, and the flow that loads it
+handoff_build = $(if $(filter baseline,$(1)),build/$(2),$(ECO_OUT)/$(2))
+handoff_views = $(if $(filter baseline,$(1)),build/$(PARTITION),$(ECO_OUT)/$(PARTITION))
+handoff_flow = $(if $(filter eco-$(TOP),$(1)-$(2)),$(MAKE) --no-print-directory -f flow/$(TOP)_eco.mk ECO_OUT=$(ECO_OUT),$(FLOW)) \
+	LEVEL=$(2) OUT_DIR=$(call handoff_build,$(1),$(2)) THREADS=2 CORNERS="slow typical fast" \
+	$(if $(filter $(TOP),$(2)),MACRO_LIBS_TYPICAL=$(call handoff_views,$(1))/$(PARTITION)_typical.lib)
 
-handoff: flow-$(TOP) eco-top
+$(filter $(HANDOFF_SDC_DIR)/baseline/$(PARTITION)_%,$(HANDOFF_SDCS)): flow-$(PARTITION)
+$(filter $(HANDOFF_SDC_DIR)/baseline/$(TOP)_%,$(HANDOFF_SDCS)): flow-$(TOP)
+$(filter $(HANDOFF_SDC_DIR)/eco/$(PARTITION)_%,$(HANDOFF_SDCS)): eco-partition
+$(filter $(HANDOFF_SDC_DIR)/eco/$(TOP)_%,$(HANDOFF_SDCS)): eco-top
+$(HANDOFF_SDCS): release = $(word 3,$(subst /, ,$@))
+$(HANDOFF_SDCS): name = $(basename $(notdir $@))
+$(HANDOFF_SDCS): level = $(if $(filter $(TOP)_%,$(name)),$(TOP),$(PARTITION))
+$(HANDOFF_SDCS): mode = $(lastword $(subst _, ,$(name)))
+$(HANDOFF_SDCS): scripts/handoff_sdc.py flow/handoff_arrival.tcl
+	@mkdir -p $(@D)
+	$(call handoff_flow,$(release),$(level)) HANDOFF_SDC=constraints/$(name).sdc HANDOFF_ARRIVALS=$@.arrivals \
+		run SCRIPT=flow/handoff_arrival.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	$(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(name).sdc --arrivals $@.arrivals --out $@.new \
+		--header "$(level) in $(mode) mode, $(release) release, written by make handoff (scripts/handoff_sdc.py)" \
+		--header "from constraints/$(name).sdc, with at_mean_arrival resolved on $(call handoff_build,$(release),$(level))/final.odb"
+	$(call handoff_flow,$(release),$(level)) HANDOFF_SDC=constraints/$(name).sdc HANDOFF_ARRIVALS=$@.arrivals \
+		HANDOFF_CHECK=$@.new run SCRIPT=flow/handoff_arrival.tcl >> $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.new $@
+
+handoff: flow-$(TOP) eco-top $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF)
 	for release in baseline eco; do \
 		for level in $(PARTITION) $(TOP); do \
@@ -162,17 +195,13 @@ handoff: flow-$(TOP) eco-top
 				cp $$source/$$view $(HANDOFF)/$$release/$$level/ || exit 1; \
 			done; \
 			for mode in func shift; do \
-				{ echo "# $$level in $$mode mode, written by make handoff from"; \
-				  echo "# constraints/$${level}_$$mode.sdc and constraints/$${level}_common.sdc."; \
-				  sed -e "/^source constraints\/$${level}_common.sdc/{r constraints/$${level}_common.sdc" -e 'd}' \
-					constraints/$${level}_$$mode.sdc; } > $(HANDOFF)/$$release/$$level/$${level}_$$mode.sdc || exit 1; \
+				cp $(HANDOFF_SDC_DIR)/$$release/$${level}_$$mode.sdc $(HANDOFF)/$$release/$$level/ || exit 1; \
 			done; \
 		done; \
 		for mode in func shift; do \
-			{ echo "# Budgets of $(PARTITION) in $$mode mode, written by make handoff from"; \
-			  echo "# constraints/$(PARTITION)_$$mode.sdc and constraints/$(PARTITION)_common.sdc."; \
-			  sed -e '/^source constraints\/$(PARTITION)_common.sdc/{r constraints/$(PARTITION)_common.sdc' -e 'd}' \
-				constraints/$(PARTITION)_$$mode.sdc; } > $(HANDOFF)/$$release/$(PARTITION)/$(PARTITION)_budgets_$$mode.sdc || exit 1; \
+			{ echo "# Budgets of $(PARTITION) in $$mode mode: its $$mode SDC, copied by make handoff."; \
+			  cat $(HANDOFF_SDC_DIR)/$$release/$(PARTITION)_$$mode.sdc; } \
+				> $(HANDOFF)/$$release/$(PARTITION)/$(PARTITION)_budgets_$$mode.sdc || exit 1; \
 		done; \
 	done
 	cp $(ECO_OUT)/$(PARTITION)/final.odb $(HANDOFF)/eco/$(PARTITION)/$(PARTITION)_eco.odb
@@ -295,4 +324,4 @@ fourstate:
 	$(PYTHON) scripts/four_state.py
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) ci checks scan flat fourstate signoff signoff-steps release)
+	rm -rf $(addprefix build/,$(LEVELS) ci checks scan flat fourstate signoff signoff-steps release handoff-sdc)

@@ -172,6 +172,17 @@ flop's least clock-to-output, 20 ps at FF (specification, section Partition
 budgets). ``make handoff`` writes these budgets as one SDC a mode,
 ``encap_pipe_budgets_func.sdc`` and ``encap_pipe_budgets_shift.sdc``.
 
+In the hand-off SDCs each ``at_mean_arrival`` is replaced by the words that it
+gave on the routed level, ``-clock CLOCK -reference_pin PIN``, with the
+level's parasitics read at the slow, typical and fast corners, so that the
+files need no procedure of the sign-off tool. The reference register is the
+one whose clock arrival lies nearest its clock's mean at every corner. The
+choice counts: on the release build's partition, with the reference moved
+from ``hdr_data[406]`` to ``hdr_data[0]``, worst hold at FF in func read
+9.400 ps against 11.664 ps. Each written SDC is read again, without the
+helpers, in a session of its own, and ``make handoff`` fails unless its worst
+setup and hold slacks at the three corners equal those of the project's SDC.
+
 The top's port budgets, the clock uncertainty and the derates are given in the
 specification, section Budgets.
 
@@ -240,7 +251,7 @@ empty.
    * - Release 1.0
      - Not made: the release build from an empty folder is under way and has given no sign-off figure yet. The figures of these notes come from the incremental runs named with them.
    * - Hand-off SDC
-     - The SDCs of the hand-off source the sign-off tool's SDC helpers for ``at_mean_arrival``, which sets the port delays from the mean clock arrival at the level's registers; a chip flow needs that procedure, or the delays written out, to read them.
+     - The self-contained SDCs (section Partition budgets) were written and read back on the release build's baseline partition only. The top's and the ECO's are written by the same rule and have not yet been built.
    * - Hold through the partition views
      - The views read hold on partition outputs up to 15.4 ps (baseline) and 138.7 ps (ECO) better than flat timing at FF; see Hold through the partition's timing views.
 
@@ -289,7 +300,7 @@ Each level's folder holds these views:
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Extracted parasitics under each corner's name; the three files are one extraction, since the kit's extraction rules have one RC corner, and differ only in their date line
    * - ``<level>_func.sdc``, ``_shift.sdc``
-     - Constraints of the ``func`` and ``shift`` modes, each with the level's shared SDC spliced in; they source the sign-off tool's SDC helpers for ``at_mean_arrival`` (see Open items)
+     - Constraints of the ``func`` and ``shift`` modes, self-contained: the level's shared SDC spliced in, and ``at_mean_arrival`` replaced by the reference register that it chose on the routed level (section Partition budgets)
    * - ``encap_pipe_budgets_func.sdc``, ``_shift.sdc``
      - The partition's budgets, one self-contained SDC a mode
 

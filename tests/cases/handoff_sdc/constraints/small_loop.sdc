@@ -1,0 +1,1 @@
+source constraints/small_loop.sdc
