@@ -251,7 +251,7 @@ empty.
    * - Release 1.0
      - Not made: the release build from an empty folder is under way and has given no sign-off figure yet. The figures of these notes come from the incremental runs named with them.
    * - Hand-off SDC
-     - The self-contained SDCs (section Partition budgets) were written and read back on the release build's baseline partition only. The top's and the ECO's are written by the same rule and have not yet been built.
+     - The self-contained SDCs (section Partition budgets) have been written and read back on the release build's baseline partition (final database) and, for both modes, on the release build's top at its route stage (before the ECO rounds), by the same scripts as the rule. ``make handoff`` itself, with the rule, has not yet run: the release build has not reached it.
    * - Hold through the partition views
      - The views read hold on partition outputs up to 15.4 ps (baseline) and 138.7 ps (ECO) better than flat timing at FF; see Hold through the partition's timing views.
 

@@ -135,8 +135,9 @@ Open:
   (-38.4 ps with the gap applied). Flat timing after it reads +4.1 ps.
 - The hand-off SDCs are self-contained (each
   `at_mean_arrival` replaced by the reference register that it chose, and
-  each file read back against the project's SDC at three corners), but this
-  was run only on the release build's baseline partition so far.
+  each file read back against the project's SDC at three corners). This
+  has been run on the release build's partition and on its top at the route
+  stage, not yet inside `make handoff`.
 - `make handoff` ran through on the incremental build (with the baseline top
   and the ECO top taken as built, `-o flow-quinag_encap -o eco-top`), after a
   fix of its copy loop; it has not yet run inside a full `make signoff`.
