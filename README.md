@@ -116,12 +116,14 @@ database routes with none.
 
 These figures come from incremental runs: the rounds were added one by one,
 each run on the database of the round before it. The release build from an
-empty folder is under way and has not yet given a figure (section
-Release 1.0).
+empty folder has so far signed off the partition and the ECO partition, with
+figures equal to these (section Release 1.0).
 
 Open:
 
-- Release 1.0 has not been made.
+- Release 1.0 has not been made: the release build has signed off the
+  partition and the ECO partition, and the top is still building (section
+  Release 1.0).
 - The top's hold buffers grew from 3,976 (r10) to 4,514, most of them
   between the partitions' header outputs and the header registers; the ECO
   top adds 268 more cells.
@@ -140,7 +142,8 @@ Open:
   stage, not yet inside `make handoff`.
 - `make handoff` ran through on the incremental build (with the baseline top
   and the ECO top taken as built, `-o flow-quinag_encap -o eco-top`), after a
-  fix of its copy loop; it has not yet run inside a full `make signoff`.
+  fix of its copy loop, but before the self-contained SDC rule; with that
+  rule it has not yet run whole, nor inside a full `make signoff`.
 
 `.ci/run` passed at commit 4a836d8 from a fresh clone with an empty HOME in
 10 min 48 s, two make jobs of three threads each, beside the release build's
@@ -148,36 +151,42 @@ ECO rounds.
 
 ## Release 1.0
 
-Not made. Release 1.0 is one `make signoff` from a clean checkout with an
-empty build folder, which rebuilds both levels, the baseline and the ECO,
-and runs `signoff` and the project's own checks, followed by `signoff run
---release` at both levels for the baseline and the ECO. A full rebuild takes
-longer than one working session on this machine: the partition about 50
-minutes, the top to global routing about 20, the top's route stage 70 to 120
-minutes, and each of its seven ECO rounds 35 to 55 minutes, then the ECO
-partition, the ECO top and the sign-off runs. Since commit 463f263 each ECO
-round of the top is a make target of its own, so a stopped build starts again
-at the round it was in, and a stage reruns only when the content of its
-inputs changes.
+Not made. Release 1.0 is one `make -j4 signoff SIGNOFF="signoff run
+--record"` from a clean checkout with an empty build folder, which rebuilds
+both levels, the baseline and the ECO, and runs `signoff` and the project's
+own checks, followed by `make release` (`signoff run --release` at both
+levels for the baseline and the ECO). Record: runs/release-1.0.rst.
 
-The release build runs in a separate checkout with a build folder that
-started empty (commits c688b1c to 5f6f53c; none of them changed a file that
-a finished stage reads). So far it has built the partition to its views, the
-ECO partition, and the top through its sixth ECO round. Each of these that
-was compared is byte for byte the incremental build's: the partition's
-netlist, database and views, the ECO partition's database, netlist, LEF and
-Liberty (its SPEF differs in the date line, its GDS in the time stamps), and
-the top's global-route, route and first six ECO round databases, so the
-stages repeat exactly at 8 threads. It has given no sign-off figure yet.
-Until it is made, the figures above come from the incremental runs named in
-the table.
+The release build started at commit 3307935 in a fresh clone with an empty
+build folder, at 21:11 UTC on 2026-12-23 (an earlier release build's folder
+did not survive the machine's replacement, so it began again from nothing).
+Commits after 3307935 change only the `release` and `handoff` targets,
+their scripts and docs, none of them a file that a flow stage reads.
 
-As a preview, `signoff run --release` was run on the incremental build of
-the baseline (commit bcd7393; partition run encap_pipe-r8's layout, top run
-quinag_encap-r11's round 7 layout with `-D pipe_report` naming run
-encap_pipe-r8): SIGNOFF PASS at both levels, 29 checks at the partition and
-30 at the top, record included. It was not run on the ECO, and it does not
-stand for the release runs.
+Signed off so far, from the release build:
+
+| Level | `make signoff` step | `signoff run --release` | Figures |
+|---|---|---|---|
+| `encap_pipe` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | setup +83.5 ps, hold +11.7 ps, 3,846.1 um2, 24.874 mW |
+| `encap_pipe_eco` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | setup +140.1 ps, hold +11.2 ps, 1.0142 times the baseline's area |
+| `quinag_encap` | not yet run | not yet run | the build was in the top's first ECO round at landing |
+| `quinag_encap_eco` | not yet run | not yet run | |
+
+The figures that the partition runs recorded equal the committed rows of
+runs/signoff.csv (runs encap_pipe-r8 and encap_pipe_eco-r1) in every row.
+The top's route stage ended with 7 router markers after twenty passes, as
+in run quinag_encap-r10. `make fourstate` passed; the other own checks need
+the top and have not run.
+
+The build takes longer than one working session on this machine. Measured
+on this one: the partition from synthesis to views 80 minutes, the ECO
+partition 38 more beside the top, the top to global routing 30 minutes and
+its route stage 85. The top's seven ECO rounds took 35 to 55 minutes each
+in earlier builds, and the ECO top about 50. A stopped build starts again
+at the stage or ECO round that it was in, when the build folder is kept:
+in a new clone, link `build` to the same folder and run the same command.
+Until the release is made, the figures above this section come from the
+incremental runs named in the table.
 
 ## Tools
 
