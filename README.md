@@ -145,9 +145,9 @@ Open:
   fix of its copy loop, but before the self-contained SDC rule; with that
   rule it has not yet run whole, nor inside a full `make signoff`.
 
-`.ci/run` passed at commit 4a836d8 from a fresh clone with an empty HOME in
-10 min 48 s, two make jobs of three threads each, beside the release build's
-ECO rounds.
+`.ci/run` passed at commit 15440b6 from a fresh clone with an empty HOME in
+12 min 42 s (69 tests), two make jobs of three threads each, beside the release build's
+first ECO round of the top.
 
 ## Release 1.0
 
