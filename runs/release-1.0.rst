@@ -33,8 +33,11 @@ Read from the dates of the stage logs.
    * - Top, route stage (twenty router passes)
      - 22:56 to 00:21, 85 min
      - 8,000 markers to 7, as in run quinag_encap-r10
-   * - Top, ECO rounds 1 to 7
-     - from 00:21
+   * - Top, ECO round 1
+     - 00:21 to 01:33, 72 min
+     - 410 cells added or resized, 768 nets routed again, router ended at 0 markers; ``.ci/run`` ran beside it for 13 minutes
+   * - Top, ECO rounds 2 to 7
+     - from 01:33
      - under way at landing
 
 Sign-off of the partition level
