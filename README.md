@@ -138,8 +138,8 @@ Open:
 - The hand-off SDCs are self-contained (each
   `at_mean_arrival` replaced by the reference register that it chose, and
   each file read back against the project's SDC at three corners). This
-  has been run on the release build's partition and on its top at the route
-  stage, not yet inside `make handoff`.
+  has been run on the release build's partition, its ECO partition (by the
+  make rule) and its top at the route stage, not yet inside `make handoff`.
 - `make handoff` ran through on the incremental build (with the baseline top
   and the ECO top taken as built, `-o flow-quinag_encap -o eco-top`), after a
   fix of its copy loop, but before the self-contained SDC rule; with that
