@@ -249,7 +249,7 @@ empty.
    * - Item
      - State
    * - Release 1.0
-     - Not made. The release build from an empty folder (commit 3307935, record runs/release-1.0.rst) has signed off the partition and the ECO partition, with ``signoff run --release`` passing at both, and figures equal to runs encap_pipe-r8 and encap_pipe_eco-r1; the top was in its second ECO round. The top's figures of these notes come from the incremental runs named with them.
+     - Not made. The release build from an empty folder (commit 3307935, record runs/release-1.0.rst) has signed off the partition and the ECO partition, with ``signoff run --release`` passing at both, and figures equal to runs encap_pipe-r8 and encap_pipe_eco-r1; the top was in its third ECO round. The top's figures of these notes come from the incremental runs named with them.
    * - Hand-off SDC
      - The self-contained SDCs (section Partition budgets) have been written and read back on the release build's baseline partition (final database), on its ECO partition by the make rule itself (both modes; worst slacks +140.133 ps setup at SS and +11.208 ps hold at FF in func, as signed off), and, for both modes, on the release build's top at its route stage (before the ECO rounds), by the same scripts as the rule. ``make handoff`` itself, with the rule, has not yet run: the release build has not reached it.
    * - Hold through the partition views

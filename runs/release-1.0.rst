@@ -36,8 +36,11 @@ Read from the dates of the stage logs.
    * - Top, ECO round 1
      - 00:21 to 01:33, 72 min
      - 410 cells added or resized, 768 nets routed again, router ended at 0 markers; ``.ci/run`` ran beside it for 13 minutes
-   * - Top, ECO rounds 2 to 7
-     - from 01:33
+   * - Top, ECO round 2
+     - 01:33 to 02:09, 36 min
+     - 417 cells added or resized, 835 nets routed again, router ended at 0 markers
+   * - Top, ECO rounds 3 to 7
+     - from 02:09
      - under way at landing
 
 Sign-off of the partition level

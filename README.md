@@ -169,7 +169,7 @@ Signed off so far, from the release build:
 |---|---|---|---|
 | `encap_pipe` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | setup +83.5 ps, hold +11.7 ps, 3,846.1 um2, 24.874 mW |
 | `encap_pipe_eco` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | setup +140.1 ps, hold +11.2 ps, 1.0142 times the baseline's area |
-| `quinag_encap` | not yet run | not yet run | the build was in the top's second ECO round at landing |
+| `quinag_encap` | not yet run | not yet run | the build was in the top's third ECO round at landing |
 | `quinag_encap_eco` | not yet run | not yet run | |
 
 The figures that the partition runs recorded equal the committed rows of
@@ -181,7 +181,7 @@ the top and have not run.
 The build takes longer than one working session on this machine. Measured
 on this one: the partition from synthesis to views 80 minutes, the ECO
 partition 38 more beside the top, the top to global routing 30 minutes and
-its route stage 85, and its first ECO round 72. The top's seven ECO rounds
+its route stage 85, its first ECO round 72 (beside `.ci/run`) and its second 36. The top's seven ECO rounds
 took 35 to 55 minutes each in earlier builds, and the ECO top about 50. A stopped build starts again
 at the stage or ECO round that it was in, when the build folder is kept:
 in a new clone, link `build` to the same folder and run the same command.
