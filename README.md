@@ -161,7 +161,8 @@ The release build started at commit 3307935 in a fresh clone with an empty
 build folder, at 21:11 UTC on 2026-12-23 (an earlier release build's folder
 did not survive the machine's replacement, so it began again from nothing).
 Commits after 3307935 change only the `release` and `handoff` targets,
-their scripts and docs, none of them a file that a flow stage reads.
+their scripts, tests, records and docs, none of them a file that a flow
+stage reads.
 
 Signed off so far, from the release build:
 
@@ -181,9 +182,10 @@ the top and have not run.
 The build takes longer than one working session on this machine. Measured
 on this one: the partition from synthesis to views 80 minutes, the ECO
 partition 38 more beside the top, the top to global routing 30 minutes and
-its route stage 85, its first ECO round 72 (beside `.ci/run`) and its second 36. The top's seven ECO rounds
-took 35 to 55 minutes each in earlier builds, and the ECO top about 50. A stopped build starts again
-at the stage or ECO round that it was in, when the build folder is kept:
+its route stage 85, its first ECO round 72 (beside `.ci/run`) and its
+second 36. The top's seven ECO rounds took 35 to 55 minutes each in earlier
+builds, and the ECO top about 50. A stopped build starts again at the stage
+or ECO round that it was in, when the build folder is kept:
 in a new clone, link `build` to the same folder and run the same command.
 Until the release is made, the figures above this section come from the
 incremental runs named in the table.
