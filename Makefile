@@ -244,23 +244,39 @@ $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 
 # Release bars (signoff run --release) at both levels, for the baseline and the
 # ECO, on what make signoff built and signed off; each run in a folder of its
-# own under build/release. The tops' levels check reads the partition runs of
-# make signoff. Every run is made even after a failure.
+# own under build/release, with its log beside it. The runs go side by side
+# under make -j; RELEASE_RUNS picks some of them. The tops' levels check reads
+# the partition runs of make signoff. Every run is made even after a failure,
+# and the target fails with the list of failed runs.
 RELEASE_OUT := build/release
 RELEASE_SIGNOFF := signoff run --release -j $(SIGNOFF_CORES)
+RELEASE_RUNS ?= $(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco
+RELEASE_CMD_$(PARTITION) = $(RELEASE_SIGNOFF) signoff/$(PARTITION).toml --out $(RELEASE_OUT)/$(PARTITION)
+RELEASE_CMD_$(TOP) = $(RELEASE_SIGNOFF) signoff/$(TOP).toml --out $(RELEASE_OUT)/$(TOP)
+RELEASE_CMD_$(PARTITION)_eco = cd $(ECO_TREE) && $(RELEASE_SIGNOFF) signoff/$(PARTITION)_eco.toml -D eco=build/eco \
+	--out $(abspath $(RELEASE_OUT))/$(PARTITION)_eco
+RELEASE_CMD_$(TOP)_eco = cd $(ECO_TREE) && $(RELEASE_SIGNOFF) signoff/$(TOP)_eco.toml -D top_build=build/eco/$(TOP) \
+	-D pipe_views=build/eco/$(PARTITION) -D pipe_report=build/eco/signoff/report.json \
+	-D base_top=build/$(TOP) --out $(abspath $(RELEASE_OUT))/$(TOP)_eco
 
-.PHONY: release
-release: eco-tree
-	@mkdir -p $(RELEASE_OUT); failed=""; \
-	$(RELEASE_SIGNOFF) signoff/$(PARTITION).toml --out $(RELEASE_OUT)/$(PARTITION) || failed="$$failed $(PARTITION)"; \
-	$(RELEASE_SIGNOFF) signoff/$(TOP).toml --out $(RELEASE_OUT)/$(TOP) || failed="$$failed $(TOP)"; \
-	( cd $(ECO_TREE) && $(RELEASE_SIGNOFF) signoff/$(PARTITION)_eco.toml -D eco=build/eco \
-		--out $(abspath $(RELEASE_OUT))/$(PARTITION)_eco ) || failed="$$failed $(PARTITION)_eco"; \
-	( cd $(ECO_TREE) && $(RELEASE_SIGNOFF) signoff/$(TOP)_eco.toml -D top_build=build/eco/$(TOP) \
-		-D pipe_views=build/eco/$(PARTITION) -D pipe_report=build/eco/signoff/report.json \
-		-D base_top=build/$(TOP) --out $(abspath $(RELEASE_OUT))/$(TOP)_eco ) || failed="$$failed $(TOP)_eco"; \
+.PHONY: release $(addprefix release-,$(RELEASE_RUNS))
+release: $(addprefix release-,$(RELEASE_RUNS))
+	@failed=""; \
+	for run in $(RELEASE_RUNS); do \
+		[ -f $(RELEASE_OUT)/$$run.pass ] || failed="$$failed $$run"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "release bars failed:$$failed"; exit 1; fi; \
-	echo "release bars passed at both levels, baseline and ECO"
+	echo "release bars passed: $(RELEASE_RUNS)"
+
+release-$(PARTITION)_eco release-$(TOP)_eco: eco-tree
+$(addprefix release-,$(RELEASE_RUNS)): release-%:
+	@mkdir -p $(RELEASE_OUT); rm -f $(RELEASE_OUT)/$*.pass
+	@echo "release $*: started $$(date -u +%H:%M:%S)"
+	@if ( $(RELEASE_CMD_$*) ) > $(abspath $(RELEASE_OUT))/$*.log 2>&1; then \
+		touch $(RELEASE_OUT)/$*.pass; echo "release $*: passed $$(date -u +%H:%M:%S)"; \
+	else \
+		echo "release $*: FAILED $$(date -u +%H:%M:%S), log $(RELEASE_OUT)/$*.log"; tail -5 $(RELEASE_OUT)/$*.log; \
+	fi
 
 signoff-partition:
 	$(SIGNOFF) signoff/$(PARTITION).toml -j $(SIGNOFF_CORES)
