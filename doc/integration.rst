@@ -249,9 +249,9 @@ empty.
    * - Item
      - State
    * - Release 1.0
-     - Not made. The release build from an empty folder (commit 3307935, record runs/release-1.0.rst) has signed off the partition and the ECO partition, with ``signoff run --release`` passing at both, and figures equal to runs encap_pipe-r8 and encap_pipe_eco-r1; the top was in its third ECO round. The top's figures of these notes come from the incremental runs named with them.
+     - Made at commit 020302e (record runs/release-1.0.rst): one ``make -j4 signoff`` from an empty build folder rebuilt both levels, the baseline and the ECO, and passed every step; ``signoff run --release`` gave SIGNOFF PASS at both levels for the baseline and the ECO. Its recorded figures equal those of the incremental runs that these notes name, so the notes' figures stand for the release.
    * - Hand-off SDC
-     - The self-contained SDCs (section Partition budgets) have been written and read back on the release build's baseline partition (final database), on its ECO partition by the make rule itself (both modes; worst slacks +140.133 ps setup at SS and +11.208 ps hold at FF in func, as signed off), and, for both modes, on the release build's top at its route stage (before the ECO rounds), by the same scripts as the rule. ``make handoff`` itself, with the rule, has not yet run: the release build has not reached it.
+     - ``make handoff`` ran whole inside the release build (record runs/release-1.0.rst): all eight self-contained SDCs (two levels, two modes, baseline and ECO) were written and read back with worst slacks equal to the project's SDC at SS, TT and FF; the top's func SDC reads +9.050 ps setup at SS and +9.928 ps hold at FF.
    * - Hold through the partition views
      - The views read hold on partition outputs up to 15.4 ps (baseline) and 138.7 ps (ECO) better than flat timing at FF; see Hold through the partition's timing views.
 

@@ -44,5 +44,7 @@ quinag_encap_eco-r1,quinag_encap,eco_hold (copy of round 6 database),9.0,0.0,9.8
 quinag_encap_eco-r2,quinag_encap,eco_hold (round 7 DEF with the changed LEF),,,,0,23,,f5ab5ba (flat hold repair: 34 registers 328 buffers; router stuck at 23 M1/M2 spacing violations; stopped),
 quinag_encap_eco-r3,quinag_encap,eco_hold (round 7 database with the changed abstract swapped in),9.2,0.0,9.8,0,0,,463f263 (flat hold repair: 34 registers 268 cells; 0 router violations; flat timing PASS at +4.1 ps func FF; signoff FAIL on levels alone),4782
 quinag_encap_eco-r4,quinag_encap,signoff of r3 (partition run again with in-project paths),9.2,0.0,9.8,0,0,,5f6f53c (SIGNOFF PASS 29 checks; flat timing PASS +4.1 ps func FF from r3),4782
-release-1.0,encap_pipe,signoff (make signoff from an empty build folder),83.5,0.0,11.7,,0,3846.1,3307935 (SIGNOFF PASS 28; --release SIGNOFF PASS 29; figures equal to encap_pipe-r8),
-release-1.0,encap_pipe,ECO signoff (make signoff from an empty build folder),140.1,0.0,11.2,,0,3900.7,3307935 (SIGNOFF PASS 28; --release SIGNOFF PASS 29; figures equal to encap_pipe_eco-r1),
+release-1.0,encap_pipe,signoff (make signoff from an empty build folder),83.5,0.0,11.7,,0,3846.1,3307935 to 020302e (SIGNOFF PASS 28; --release SIGNOFF PASS 29; figures equal to encap_pipe-r8),3394
+release-1.0,encap_pipe,ECO signoff (make signoff from an empty build folder),140.1,0.0,11.2,,0,3900.7,3307935 to 020302e (SIGNOFF PASS 28; --release SIGNOFF PASS 29; figures equal to encap_pipe_eco-r1),
+release-1.0,quinag_encap,signoff (make signoff from an empty build folder),9.1,0.0,9.8,0,0,2986.8,020302e (SIGNOFF PASS 29; --release SIGNOFF PASS 30; figures equal to quinag_encap-r11),4514
+release-1.0,quinag_encap,ECO signoff (make signoff from an empty build folder),9.2,0.0,9.8,0,0,3006.3,020302e (SIGNOFF PASS 29; --release SIGNOFF PASS 30; figures equal to quinag_encap_eco-r4),4782

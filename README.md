@@ -2,10 +2,12 @@
 
 ![quinag_encap, routed (run quinag_encap-r11)](runs/quinag_encap/quinag_encap-r11-final.png)
 
-The routed top of run quinag_encap-r11 (seventh ECO round): the four partition sites in a row with
-12 um channels between them, the west region with the four shared SRAMs, and
-the monitor keep-out on the north edge above site 2. The routed partition of
-run encap_pipe-r7 is in runs/encap_pipe/encap_pipe-r7-final.png.
+The routed top of run quinag_encap-r11 (seventh ECO round), a picture that
+the release build drew again byte for byte: the four partition sites in a row
+with 12 um channels between them, the west region with the four shared
+SRAMs, and the monitor keep-out on the north edge above site 2. The routed
+partition of the release build (the layout of run encap_pipe-r8) is in
+runs/encap_pipe/release-1.0-final.png.
 
 Quinag-ENCAP is the compressed encapsulation-entry decoder for four egress
 pipes of a switch ASIC, built in ASAP7 for a 1.0 GHz core clock. Each pipe
@@ -49,8 +51,8 @@ extracted wires and a last hold repair against flat timing, in seven rounds
 (runs/quinag_encap/quinag_encap-r11.rst). The ECO top's come from run
 quinag_encap_eco-r3 (layout, commit 463f263, `make eco-top`) and its
 sign-off quinag_encap_eco-r4 (commit 5f6f53c, `make eco-top-signoff` with
-`--record`). These are incremental runs, not the release build (section
-Release 1.0).
+`--record`). These are incremental runs; the release build from an empty
+folder recorded the same figures (section Release 1.0).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -84,11 +86,12 @@ Release 1.0).
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch) | encap_pipe-r8, quinag_encap-r6, `make eco-function` |
 | ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +9.2 ps at SS, hold +9.8 ps at FF; flat func at FF +4.1 ps hold (-15.0 ps before its repair), func at SS +9.2 ps setup, shift +9.8 ps hold at FF | quinag_encap_eco-r3, -r4, `make flat-timing-eco` |
 | ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 268 cells added; no router marker, DRC and LVS pass; IR drop 1.23% at 117.69 mW | quinag_encap_eco-r3, -r4 |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top PASS, 29 checks; ECO top PASS, 29 checks | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r11, quinag_encap_eco-r4 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top PASS, 29 checks; ECO top PASS, 29 checks; `--release` PASS at all four (release 1.0) | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r11, quinag_encap_eco-r4, release-1.0 |
 
 ## Status
 
-Both levels pass `signoff` whole, for the baseline and for the fill-byte
+Release 1.0 is made, at commit 020302e, from one `make signoff` in a clean
+checkout with an empty build folder (section Release 1.0). Both levels pass `signoff` whole, for the baseline and for the fill-byte
 ECO: the partition in run encap_pipe-r8, the top in run quinag_encap-r11
 (seventh ECO round, layout of commit 271f478, build/signoff/quinag_encap-r11h),
 the ECO partition in run encap_pipe_eco-r1 (run again from the patched tree
@@ -116,17 +119,14 @@ database routes with none.
 
 These figures come from incremental runs: the rounds were added one by one,
 each run on the database of the round before it. The release build from an
-empty folder has so far signed off the partition and the ECO partition, with
-figures equal to these (section Release 1.0).
+empty folder rebuilt all four levels with figures equal to these, and its
+sign-off and release runs are in section Release 1.0.
 
 Open:
 
-- Release 1.0 has not been made: the release build has signed off the
-  partition and the ECO partition, and the top is still building (section
-  Release 1.0).
 - The top's hold buffers grew from 3,976 (r10) to 4,514, most of them
   between the partitions' header outputs and the header registers; the ECO
-  top adds 268 more cells.
+  top adds 268 more cells. The release build gave the same counts.
 - The partition's timing views read hold on partition outputs better than
   flat timing (15.4 ps at FF for the baseline, 138.7 ps for the ECO
   partition); doc/integration.rst says what a chip that times through them
@@ -134,61 +134,69 @@ Open:
 - The ECO top's hold repair sets each register's gap to flat timing as hold
   uncertainty on its clock pin, which also tightens the register's scan-input
   path; the repair reported that it could not meet its margin there
-  (-38.4 ps with the gap applied). Flat timing after it reads +4.1 ps.
-- The hand-off SDCs are self-contained (each
-  `at_mean_arrival` replaced by the reference register that it chose, and
-  each file read back against the project's SDC at three corners). This
-  has been run on the release build's partition, its ECO partition (by the
-  make rule) and its top at the route stage, not yet inside `make handoff`.
-- `make handoff` ran through on the incremental build (with the baseline top
-  and the ECO top taken as built, `-o flow-quinag_encap -o eco-top`), after a
-  fix of its copy loop, but before the self-contained SDC rule; with that
-  rule it has not yet run whole, nor inside a full `make signoff`.
+  (-38.4 ps with the gap applied, on `hdr1_data[248]` of a site, again in
+  the release build). Flat timing after it reads +4.1 ps.
+- The whole build takes about 11 hours of wall time on this machine at 8
+  threads a stage, longer than one working session, so a release build
+  needs its build folder kept between sessions. Whether a run at more
+  threads gives the same layout has not been shown.
 
-`.ci/run` passed at commit 15440b6 from a fresh clone with an empty HOME in
-12 min 42 s (69 tests), two make jobs of three threads each, beside the release build's
-first ECO round of the top.
+`.ci/run` passed at commit 020302e from a fresh clone with an empty HOME in
+12 min 32 s (69 tests), two make jobs of three threads each, beside the
+release build's fourth ECO round of the top.
 
 ## Release 1.0
 
-Not made. Release 1.0 is one `make -j4 signoff SIGNOFF="signoff run
---record"` from a clean checkout with an empty build folder, which rebuilds
-both levels, the baseline and the ECO, and runs `signoff` and the project's
-own checks, followed by `make release` (`signoff run --release` at both
-levels for the baseline and the ECO). Record: runs/release-1.0.rst.
+Release 1.0 is one `make -j4 signoff SIGNOFF="signoff run --record"` from
+a clean checkout with an empty build folder, which rebuilds both levels, the
+baseline and the ECO, and runs `signoff` and the project's own checks,
+followed by `make -j4 release` (`signoff run --release` at both levels for
+the baseline and the ECO). Record: runs/release-1.0.rst.
+
+Made at commit 020302e. Every level is signed off: `make signoff` ended
+with every step passed, and `signoff run --release` gave SIGNOFF PASS at
+both levels for the baseline and the ECO. Nothing is waived or pending
+(signoff/pending is empty); the weaknesses that remain are in the Open
+list of section Status.
 
 The release build started at commit 3307935 in a fresh clone with an empty
-build folder, at 21:11 UTC on 2026-12-23 (an earlier release build's folder
-did not survive the machine's replacement, so it began again from nothing).
-Commits after 3307935 change only the `release` and `handoff` targets,
-their scripts, tests, records and docs, none of them a file that a flow
-stage reads.
-
-Signed off so far, from the release build:
+build folder, at 21:11 UTC on 2026-12-23. It was stopped once, in the top's
+third ECO round, by the end of a working session, and resumed at 02:20 UTC on
+2026-12-24 in the same clone and build folder at commit 9606fff, later
+020302e. A stage reruns when the hash of its inputs changes, so the resumed
+build went on at the stopped round and kept what was built. The commits
+after 3307935 change only the `release` and `handoff` targets, their
+scripts, tests, records and docs, none of them a file that a flow stage
+reads. The release runs ran at commit 020302e.
 
 | Level | `make signoff` step | `signoff run --release` | Figures |
 |---|---|---|---|
-| `encap_pipe` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | setup +83.5 ps, hold +11.7 ps, 3,846.1 um2, 24.874 mW |
+| `encap_pipe` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | setup +83.5 ps at SS, hold +11.7 ps at FF, 3,846.1 um2, 24.874 mW |
 | `encap_pipe_eco` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | setup +140.1 ps, hold +11.2 ps, 1.0142 times the baseline's area |
-| `quinag_encap` | not yet run | not yet run | the build was in the top's third ECO round at landing |
-| `quinag_encap_eco` | not yet run | not yet run | |
+| `quinag_encap` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | setup +9.05 ps at SS, hold +9.82 ps at FF, 117.46 mW |
+| `quinag_encap_eco` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | setup +9.17 ps at SS, hold +9.82 ps at FF, 117.69 mW; frozen 5 of 5 |
 
-The figures that the partition runs recorded equal the committed rows of
-runs/signoff.csv (runs encap_pipe-r8 and encap_pipe_eco-r1) in every row.
-The top's route stage ended with 7 router markers after twenty passes, as
-in run quinag_encap-r10. `make fourstate` passed; the other own checks need
-the top and have not run.
+The project's own checks in the same build: `make flat-timing` and `make
+flat-timing-eco` pass at all four sites in both modes at SS and FF (func
+hold at FF +4.0 ps and +4.1 ps, the worst figures), and `make
+clock-groups`, `make scan-shift`, `make floorplan-checks` and `make
+fourstate` pass. `make handoff` ran whole inside the build and filled
+build/handoff; each of its eight self-contained SDCs was read back with
+worst slacks equal to the project's SDC at SS, TT and FF.
 
-The build takes longer than one working session on this machine. Measured
-on this one: the partition from synthesis to views 80 minutes, the ECO
-partition 38 more beside the top, the top to global routing 30 minutes and
-its route stage 85, its first ECO round 72 (beside `.ci/run`) and its
-second 36. The top's seven ECO rounds took 35 to 55 minutes each in earlier
-builds, and the ECO top about 50. A stopped build starts again at the stage
-or ECO round that it was in, when the build folder is kept:
-in a new clone, link `build` to the same folder and run the same command.
-Until the release is made, the figures above this section come from the
-incremental runs named in the table.
+The figures that `--record` wrote equal the committed rows of
+runs/signoff.csv: the rows of runs encap_pipe-r8, encap_pipe_eco-r1,
+quinag_encap-r11 and quinag_encap_eco-r4 stand for the release build, and the figures
+of the table of targets are the release build's. The top's routed picture
+from the release build is byte for byte the one at the head of this file.
+
+The build took about 11 hours of wall time on this machine at 8 threads a
+stage (21:06 to 02:10 and 02:20 to 08:18): the partition 80 minutes, the ECO partition 38 more
+beside the top, the top to global routing 30, its route stage 85, its seven
+ECO rounds 36 to 72 each (331 minutes in all), the ECO top 57 beside the
+top's sign-off, and the top's sign-off 63. A stopped build starts again at
+the stage or ECO round that it was in when the build folder is kept: in a
+new clone, link `build` to the same folder and run the same command.
 
 ## Tools
 
@@ -213,7 +221,7 @@ The ASAP7 platform and its fakeram macros are read from
 | `make flow-encap_pipe` | the partition to GDS and its hand-off views |
 | `make handoff` | both levels and the fill-byte ECO to GDS and views, copied into build/handoff (the hand-off folder) with each level's SDC and the partition budgets |
 | `make -j4 signoff` | everything `make handoff` builds, and `signoff` at both levels for the baseline and the ECO with the project's own checks, each step as soon as the build that it reads is there; each step's log is in build/signoff-steps, and the target fails with the list of failed steps |
-| `make release` | after `make signoff`: `signoff run --release` at both levels for the baseline and the ECO, each in its own folder under build/release |
+| `make -j4 release` | after `make signoff`: `signoff run --release` at both levels for the baseline and the ECO, side by side, each in its own folder under build/release with its log; `RELEASE_RUNS` picks some; fails with the list of failed runs |
 | `make eco-function` | the fill-byte patch applied to a copy of the tree, with its bench and mutants |
 | `make eco-partition` | the fill-byte ECO on the routed partition, its GDS and views |
 | `make eco-signoff` | the ECO partition's sign-off, run from the patched copy |
