@@ -136,7 +136,7 @@ eco-top-signoff: eco-tree
 	$(SIGNOFF_LOCK) signoff/$(TOP)_eco.toml --only lock --out $(ECO_OUT)/$(TOP)-signoff-lock
 	cd $(ECO_TREE) && $(SIGNOFF) $(SIGNOFF_BARS) signoff/$(TOP)_eco.toml -D top_build=build/eco/$(TOP) \
 		-D pipe_views=build/eco/$(PARTITION) -D pipe_report=build/eco/signoff/report.json \
-		-D base_top=build/$(TOP) -j $(SIGNOFF_CORES) --out $(abspath $(ECO_OUT))/$(TOP)-signoff
+		-D base_top=build/$(TOP) -j $(SIGNOFF_CORES_LAST) --out $(abspath $(ECO_OUT))/$(TOP)-signoff
 	cp $(ECO_TREE)/runs/signoff.csv $(ECO_OUT)/$(TOP)-signoff/signoff.csv
 
 # full build, partition first
@@ -215,10 +215,14 @@ handoff: flow-$(TOP) eco-top $(HANDOFF_SDCS)
 # side with the rest of the build (make -j), and writes its log to
 # build/signoff-steps. The top's run waits for the partition's, whose report it
 # reads, and the ECO top's for the ECO partition's, since both lay the patched
-# tree anew. SIGNOFF_CORES caps each sign-off run's cores.
+# tree anew. SIGNOFF_CORES caps each sign-off run's cores. The ECO top's run
+# comes last, with only the short flat-timing and view checks of the ECO build
+# beside it, so it takes SIGNOFF_CORES_LAST: its design rule check, most of a
+# top's run, is cut into windows that run side by side.
 SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks scan-shift flat-timing clock-groups fourstate \
 	eco-signoff eco-top-signoff flat-timing-eco view-hold view-hold-eco subsystem-goals
 SIGNOFF_CORES ?= 4
+SIGNOFF_CORES_LAST ?= 12
 STEP_DIR := build/signoff-steps
 
 signoff: handoff $(addprefix step-,$(SIGNOFF_STEPS))

@@ -31,7 +31,7 @@ close $handle
 set library $::env(OUT_DIR)/$::env(LEVEL)_$corner.lib
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $library
 
-# timing groups and pin capacitances of the model
+# timing groups of the model
 set handle [open $library]
 set lines [split [read $handle] "\n"]
 close $handle
@@ -39,7 +39,6 @@ if {[lsearch -exact $lines {  time_unit                      : "1ps";}] < 0} {
   error "$library is not in ps"
 }
 set groups {}
-set capacitances {}
 set pin ""
 set direction ""
 for {set index 0} {$index < [llength $lines]} {incr index} {
@@ -47,8 +46,6 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} {
     set direction ""
   } elseif {[regexp {^      direction : (\w+);$} $line -> direction]} {
-  } elseif {[regexp {^      capacitance : ([-+.0-9eE]+);$} $line -> capacitance]} {
-    dict set capacitances $pin $capacitance
   } elseif {$line eq "      timing() \{"} {
     set end [lsearch -exact -start $index $lines "      \}"]
     set type ""
@@ -116,11 +113,25 @@ foreach pin [dict keys $clocked] {
   }
 }
 
-# late arrival of each output as in the model, and the slew that its net
-# adds between the driver and the port, which the model leaves out
-unset_timing_derate
+# The model was written with the level's derates in force, so its
+# clock-to-output tables hold the late derate, and the next level, which
+# derates every arc again, read them twice: in run encap_pipe-r10 the early
+# table of hdr_data[25] then read hold 14 ps better than flat timing at FF.
+# Each output's late arrival is taken as the model took it (derated) and
+# without the derates; the ratio scales the tables back to underated delays.
 set_load 0 [all_outputs]
 set pins [dict keys $clocked]
+set derated_arrivals {}
+foreach pin $pins {
+  set port_pin [sta::get_port_pin [get_ports $pin]]
+  foreach edge {rise fall} {
+    dict set derated_arrivals $pin $edge [get_property $port_pin arrival_max_$edge]
+  }
+}
+
+# late arrival of each output without the derates, and the slew that its net
+# adds between the driver and the port, which the model leaves out
+unset_timing_derate
 set late_arrivals {}
 set slew_gains {}
 foreach pin $pins {
@@ -163,23 +174,31 @@ foreach clock_pin $clock_pins {
   }
 }
 
-# Timed in the release build's top against flat timing, the baseline's early
-# delays measured so still read hold up to 0.48 ps better at SS, so they are
-# set 0.5 ps short.
+# The early delays are set 0.5 ps short. With the derates counted once and no
+# output capacitance, the views of run encap_pipe-r10 in the top of release
+# 1.0 read hold on the partition outputs from 11.5 ps worse to 1.2 ps better
+# than flat timing at FF, and from 16.5 ps worse to 4.8 ps better at SS
+# (make view-hold): a spread of the one-load table against the wires around
+# each port, which one shift can't take up.
 set early_guard 0.5
 
-# The early table is the late one moved by the early path's gain at the
-# output's own load, and never above it. Both groups take the port's slews.
+# The late table is scaled to the underated delays, and the early table is
+# the late one moved by the early path's gain at the output's own load, and
+# never above it. Both groups take the port's slews.
 set early_tables {}
 foreach pin $pins {
   set related [lindex [dict get $clocked $pin] 5]
   set clock_edge [dict get {rising_edge rise falling_edge fall} [lindex [dict get $clocked $pin] 4]]
   foreach edge {rise fall} {
     set late [dict get $late_arrivals $pin $edge]
+    set derated [dict get $derated_arrivals $pin $edge]
     set early [dict get $early_arrivals $pin $edge]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
+    if {![string is double -strict $late] || ![string is double -strict $early]
+        || ![string is double -strict $derated] || $derated <= 0 || $late <= 0} {
       error "output $pin has no $edge arrival"
     }
+    set ratio [expr {$late / $derated}]
+    dict set tables $pin cell_$edge [lmap delay [dict get $tables $pin cell_$edge] {expr {$delay * $ratio}}]
     set shift [expr {$early - [dict get $buffer_delays $related $clock_edge] - $late - $early_guard}]
     lassign [dict get $slew_gains $pin $edge] early_gain late_gain
     set slews [lmap slew [dict get $tables $pin ${edge}_transition] {expr {$slew + $late_gain}}]
@@ -241,6 +260,29 @@ foreach group $groups {
   }
 }
 lappend written {*}[lrange $lines $next end]
+
+# An output's capacitance in the model is its inner net, which the arcs
+# already hold, since they are measured with the load outside the port. The
+# next level adds a pin's capacitance to its net, so it read each output's
+# load twice: hdr_data[25] of run encap_pipe-r10 at 4.47 fF where the flat
+# net holds 4.47 fF in all, and read hold 4 ps better than flat timing at FF.
+# Outputs therefore carry no capacitance of their own.
+set pin ""
+set direction ""
+set zeroed 0
+for {set index 0} {$index < [llength $written]} {incr index} {
+  set line [lindex $written $index]
+  if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} {
+    set direction ""
+  } elseif {[regexp {^      direction : (\w+);$} $line -> direction]} {
+  } elseif {$direction eq "output" && [regexp {^      capacitance : ([-+.0-9eE]+);$} $line]} {
+    lset written $index {      capacitance : 0;}
+    incr zeroed
+  }
+}
+if {$zeroed < [llength $pins]} {
+  error "$zeroed output capacitances set to zero for [llength $pins] clocked outputs"
+}
 
 set handle [open $library w]
 puts -nonewline $handle [join $written "\n"]
