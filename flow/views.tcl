@@ -4,13 +4,21 @@ read_db $::env(OUT_DIR)/final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The timing model must not carry the outside driver, which write_timing_model
-# would count into every arc. set_driving_cell is dropped while the SDC is read.
-rename set_driving_cell set_driving_cell_skipped
-proc set_driving_cell {args} {}
+# would count into every arc, nor the outside load. set_driving_cell and
+# set_load are dropped while the SDC is read: a port load set later is not
+# seen once the session has timed the design with parasitics (OpenSTA keeps
+# the port's reduced net), so the SDC's 10 fF on the header outputs went into
+# every delay of the model and into the arrivals measured here.
+foreach command {set_driving_cell set_load} {
+  rename $command ${command}_skipped
+  proc $command {args} {}
+}
 set ::clock_tree_built 1
 read_constraints
-rename set_driving_cell ""
-rename set_driving_cell_skipped set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command ""
+  rename ${command}_skipped $command
+}
 set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -59,11 +67,11 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   }
 }
 
-# The model holds only the late delay from each clock pin to an output and the
-# largest hold margin of each input without the derates, so hold at the next
-# level reads the outputs too late and the inputs too early. The early delays
-# and the derated margins are measured below, with no port load and no driver
-# on the data ports, as the model was.
+# The model holds only the late delay from each clock pin to an output and
+# one hold margin for each input, so hold at the next level reads the outputs
+# too late and the inputs too early. The early delays and the inputs' derated
+# margins are measured below, with no driver on the data ports, as the model
+# was.
 set clocked {}
 set checked {}
 foreach group $groups {
@@ -100,51 +108,59 @@ foreach pin [dict keys $checked] {
   }
 }
 
-# late tables of the outputs
+# late tables of the outputs and the first two loads of their index
 set tables {}
+set indexes {}
 foreach pin [dict keys $clocked] {
   lassign [dict get $clocked $pin] first last
   set table ""
   foreach line [lrange $lines $first $last] {
     if {[regexp {^        ((?:cell|rise|fall)_(?:rise|fall|transition))\(} $line -> table]} {
+    } elseif {$table ne "" && [regexp {^          index_1\("([^"]*)"\);$} $line -> loads]} {
+      lappend indexes [lrange [lmap load [split $loads ,] {string trim $load}] 0 1]
     } elseif {$table ne "" && [regexp {^          values\("([^"]*)"\);$} $line -> values]} {
       dict set tables $pin $table [split $values ,]
     }
   }
 }
-
-# The model was written with the level's derates in force, so its
-# clock-to-output tables hold the late derate, and the next level, which
-# derates every arc again, read them twice: in run encap_pipe-r10 the early
-# table of hdr_data[25] then read hold 14 ps better than flat timing at FF.
-# Each output's late arrival is taken as the model took it (derated) and
-# without the derates; the ratio scales the tables back to underated delays.
-set_load 0 [all_outputs]
-set pins [dict keys $clocked]
-set derated_arrivals {}
-foreach pin $pins {
-  set port_pin [sta::get_port_pin [get_ports $pin]]
-  foreach edge {rise fall} {
-    dict set derated_arrivals $pin $edge [get_property $port_pin arrival_max_$edge]
-  }
+set indexes [lsort -unique $indexes]
+lassign [lindex $indexes 0] load0 load1
+if {[llength $indexes] != 1 || ![string is double -strict $load0] || ![string is double -strict $load1]
+    || $load1 <= $load0} {
+  error "the output tables do not share one load index: $indexes"
 }
 
-# late arrival of each output without the derates, and the slew that its net
-# adds between the driver and the port, which the model leaves out
+# The model's tables are anchored on arrivals and slews measured here with no
+# load, without the derates, which the next level applies to every arc: the
+# writer's delays depended on its session (the views of run encap_pipe-r10
+# read hold 14 ps better than flat timing at hdr_data[25] at FF). Each delay
+# table is scaled by the measured arrival over its value drawn back to no
+# load, and each slew table moved by the measured port slew less its own
+# (the model leaves out the slew that the net adds to the port).
+proc at_no_load {values} {
+  global load0 load1
+  lassign $values value0 value1
+  return [expr {$value0 - ($value1 - $value0) / ($load1 - $load0) * $load0}]
+}
 unset_timing_derate
+set pins [dict keys $clocked]
 set late_arrivals {}
-set slew_gains {}
+set anchors {}
 foreach pin $pins {
   set port_pin [sta::get_port_pin [get_ports $pin]]
-  set driver [get_pins -quiet -of_objects [get_nets -quiet $pin] -filter "direction == output"]
-  if {[llength $driver] != 1} {
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet $pin] -filter "direction == output"]] != 1} {
     error "output $pin has no single driver"
   }
   foreach edge {rise fall} {
-    dict set late_arrivals $pin $edge [get_property $port_pin arrival_max_$edge]
-    set late_gain [expr {[get_property $port_pin slew_max_$edge] - [get_property $driver slew_max_$edge]}]
-    set early_gain [expr {[get_property $port_pin slew_min_$edge] - [get_property $driver slew_min_$edge]}]
-    dict set slew_gains $pin $edge [list [expr {min($early_gain, $late_gain)}] $late_gain]
+    set values [list [get_property $port_pin arrival_max_$edge] [get_property $port_pin slew_max_$edge] \
+      [get_property $port_pin slew_min_$edge]]
+    foreach value $values {
+      if {![string is double -strict $value] || $value <= 0} {
+        error "output $pin has no $edge arrival or slew"
+      }
+    }
+    dict set late_arrivals $pin $edge [lindex $values 0]
+    dict set anchors $pin $edge $values
   }
 }
 
@@ -174,37 +190,42 @@ foreach clock_pin $clock_pins {
   }
 }
 
-# The early delays are set 0.5 ps short. With the derates counted once and no
-# output capacitance, the views of run encap_pipe-r10 in the top of release
-# 1.0 read hold on the partition outputs from 11.5 ps worse to 1.2 ps better
-# than flat timing at FF, and from 16.5 ps worse to 4.8 ps better at SS
+# The early delays are set 0.5 ps short. The views of run encap_pipe-r10,
+# written so, in the top of release 1.0 read hold on the partition outputs
+# from 4.2 ps worse (scan_out, whose inner wire is long) to 0.1 ps worse than
+# flat timing at FF, and from 2.5 ps worse to 1.2 ps better at SS
 # (make view-hold): a spread of the one-load table against the wires around
 # each port, which one shift can't take up.
 set early_guard 0.5
 
-# The late table is scaled to the underated delays, and the early table is
-# the late one moved by the early path's gain at the output's own load, and
-# never above it. Both groups take the port's slews.
+# The late tables are anchored, and the early table is the late one moved by
+# the early path's gain with no load, and never above it. The early slews are
+# the late ones moved by the early slew's gain.
 set early_tables {}
 foreach pin $pins {
   set related [lindex [dict get $clocked $pin] 5]
   set clock_edge [dict get {rising_edge rise falling_edge fall} [lindex [dict get $clocked $pin] 4]]
   foreach edge {rise fall} {
     set late [dict get $late_arrivals $pin $edge]
-    set derated [dict get $derated_arrivals $pin $edge]
     set early [dict get $early_arrivals $pin $edge]
-    if {![string is double -strict $late] || ![string is double -strict $early]
-        || ![string is double -strict $derated] || $derated <= 0 || $late <= 0} {
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
       error "output $pin has no $edge arrival"
     }
-    set ratio [expr {$late / $derated}]
-    dict set tables $pin cell_$edge [lmap delay [dict get $tables $pin cell_$edge] {expr {$delay * $ratio}}]
-    set shift [expr {$early - [dict get $buffer_delays $related $clock_edge] - $late - $early_guard}]
-    lassign [dict get $slew_gains $pin $edge] early_gain late_gain
-    set slews [lmap slew [dict get $tables $pin ${edge}_transition] {expr {$slew + $late_gain}}]
+    lassign [dict get $anchors $pin $edge] anchor_arrival late_slew early_slew
+    set delays [dict get $tables $pin cell_$edge]
+    set slews [dict get $tables $pin ${edge}_transition]
+    if {[at_no_load $delays] <= 0} {
+      error "output $pin has a $edge delay table that does not stay above zero at no load"
+    }
+    set ratio [expr {$anchor_arrival / [at_no_load $delays]}]
+    set delays [lmap delay $delays {expr {$delay * $ratio}}]
+    set slew_shift [expr {$late_slew - [at_no_load $slews]}]
+    set slews [lmap slew $slews {expr {$slew + $slew_shift}}]
+    dict set tables $pin cell_$edge $delays
     dict set tables $pin ${edge}_transition $slews
-    dict set early_tables $pin ${edge}_transition [lmap slew $slews {expr {$slew + $early_gain - $late_gain}}]
-    dict set early_tables $pin cell_$edge [lmap delay [dict get $tables $pin cell_$edge] {expr {$delay + min($shift, 0.0)}}]
+    set shift [expr {$early - [dict get $buffer_delays $related $clock_edge] - $late - $early_guard}]
+    dict set early_tables $pin ${edge}_transition [lmap slew $slews {expr {$slew + $early_slew - $late_slew}}]
+    dict set early_tables $pin cell_$edge [lmap delay $delays {expr {$delay + min($shift, 0.0)}}]
   }
 }
 
