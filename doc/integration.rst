@@ -197,60 +197,112 @@ Hold through the partition's timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each output of a partition timing view has two clock-to-output groups from
-the same clock pin. The first holds the late delay, as written by OpenSTA's
-``write_timing_model``. The second holds the early delay and carries
-``sdf_cond : "early"``, since OpenSTA keeps only one of two groups that match
-in pins, type and conditions. The late analysis takes the larger delay and
-slew of the two, the early analysis the smaller. A tool that reads only one
-group per arc pair must be given the second one for hold. Both groups carry
-the slew at the port. The early delays are measured with the clock pin driven
-by a ``BUFx8``, as the top drives each partition pin, with that buffer's own
-delay taken off, and set 0.5 ps short. Each input's hold check holds the
-largest derated margin over its paths.
+the same clock pin. The first holds the late delay, the second the early
+delay and carries ``sdf_cond : "early"``, since OpenSTA keeps only one of two
+groups that match in pins, type and conditions. The late analysis takes the
+larger delay and slew of the two, the early analysis the smaller. A tool that
+reads only one group per arc pair must be given the second one for hold. Both
+groups carry the slew at the port. Each input's hold check holds the largest
+derated margin over its paths.
+
+The groups hold delays without the derates, which the next level applies to
+every arc as it does to its own cells. The views stage writes OpenSTA's
+``write_timing_model`` and then anchors each table on the arrival and port
+slew that it measures with no load and no derates: the delays are scaled to
+the measured arrival at no load, the slews moved to the port's. The early
+delays are measured with the clock pin driven by a ``BUFx8``, as the top
+drives each partition pin, with that buffer's own delay taken off, and set
+0.5 ps short. Outputs carry no capacitance of their own, since their arcs
+already hold the net inside the partition, and the SDC's port loads are left
+out of the session. Three faults of the first early and late views were found
+this way on run encap_pipe-r10 and are fixed (commits e5ba8d5 and 0123175):
+the model had been written with the derates in force, which the top then
+applied again; it had been written after the session had timed the design
+with the SDC's 10 fF on the header outputs, which OpenSTA kept in the port's
+net (the model's delay at ``hdr_data[25]`` was 223.0 ps at FF after timing and
+207.9 ps in a fresh session); and each output's inner net was counted again as
+its pin capacitance.
 
 ``make view-hold`` times the top twice, through the views and flat with both
 levels' parasitics and their coupling capacitance, and compares the hold
 slack of every path that starts at a partition output (func mode, SS and FF,
-all four sites). On the layouts of release 1.0 (runs encap_pipe-r8 and
-quinag_encap-r11, and the ECO's), with views of those partitions written
-by the old and the new views stage:
+all four sites, 2,392 paths a case). It fails where a view reads more than
+0.05 ps better or more than 2 ps worse than flat. Each row below is one
+``make view-hold`` (or its ECO form) on the release 1.0 top and ECO top
+(run quinag_encap-r11 and its ECO), with the partition named:
 
 .. list-table::
    :header-rows: 1
 
-   * - Views, corner
-     - Late-only views: most better than flat
-     - Early and late views: most better
+   * - Partition and views, corner
+     - Most better than flat
      - Most worse
-     - Paths worse than 2 ps
-   * - Baseline, FF
+     - Paths better by more than 0.05 ps
+     - Paths worse by more than 2 ps
+   * - r8, late-only views (release 1.0), FF
      - 9.7 ps (``hdr0_data[28]``)
+     - not counted
+     - not counted
+     - not counted
+   * - r8, first early and late views (commit 8264395), FF
      - none (-0.56 ps)
      - 6.7 ps (``scan_out[10]``, ``u_pipe2``)
-     - 31 of 2,392
-   * - Baseline, SS
-     - 18.7 ps (``hdr3_data[208]``)
+     - 0
+     - 31
+   * - r8, first early and late views, SS
      - 0.01 ps
      - 5.4 ps (``scan_out[6]``)
+     - not counted
      - 18
-   * - ECO, FF
-     - 151.2 ps (``hdr0_data[29]``)
-     - none (-0.30 ps)
-     - 6.7 ps (``scan_out[10]``)
-     - 22
-   * - ECO, SS
-     - 295.6 ps (``hdr0_data[29]``)
-     - 0.79 ps (``hdr0_data[147]``)
-     - 5.3 ps
-     - 18
+   * - r10, first early and late views, FF
+     - 14.3 ps (``hdr0_data[25]``)
+     - none (+1.1 ps)
+     - all 2,392
+     - 0
+   * - r10, derates once and no output capacitance (commit e5ba8d5), FF
+     - 1.2 ps (``hdr0_mask[14]``)
+     - 11.5 ps (``scan_out[10]``)
+     - not counted
+     - not counted
+   * - r10, derates once and no output capacitance, SS
+     - 4.8 ps (``hdr0_mask[14]``)
+     - 16.5 ps (``scan_out[4]``)
+     - not counted
+     - not counted
+   * - r10, anchored views (commit 0123175), FF
+     - none (-0.13 ps)
+     - 4.2 ps (``scan_out[11]``, ``u_pipe2``)
+     - 0
+     - 8, all ``scan_out``
+   * - r10, anchored views, SS
+     - 1.15 ps (``hdr1_data[212]``)
+     - 2.5 ps (``scan_out[4]``)
+     - 192
+     - 1
+   * - ECO of r10, anchored views, FF
+     - none (-0.07 ps)
+     - 4.2 ps (``scan_out[11]``)
+     - 0
+     - 8
+   * - ECO of r10, anchored views, SS
+     - 1.28 ps (``hdr0_data[212]``)
+     - 2.5 ps (``scan_out[4]``)
+     - 560
+     - 1
 
-The paths that read worse than 2 ps start at outputs with a long wire inside
-the partition (``scan_out``, ``hdr_tag[2]``): a Liberty output table has no
-resistance between the driver and the pin, so the top's load behind that wire
-is lost. Inputs never read better through the views than flat, and up to
-51 ps worse where the top drives a slow slew (``u_pipe3/wr_data[146]`` at SS).
-The top's sign-off with the new baseline views on the release 1.0 top read
-hold +2.70 ps at FF, at ``hdr3_data[287]``, where flat timing reads +4.53 ps.
+The r8 views of commit 8264395 were written in a session whose tables came
+out near the underated delays, so their faults did not show on that layout;
+the same script gave r10's tables 15 ps later. The anchored views read the
+median output 0.77 ps worse than flat at FF and 0.19 ps worse at SS. What is
+left is a spread of the one-load table against the wires around each port:
+at SS the top's net behind a header output shields part of its capacitance,
+which the table counts whole (``hdr_data[212]``: the view's arrival at the
+header register is 1.3 ps later than flat), and the ``scan_out`` outputs have
+a long wire inside the partition, whose resistance a Liberty table does not
+have. ``make view-hold`` therefore still fails, and the item is open (README,
+section Release 1.1). Inputs never read better through the views than flat,
+and up to 51 ps worse where the top drives a slow slew
+(``u_pipe3/wr_data[146]`` at FF).
 Hold into the top is still also checked flat (``make flat-timing``), which
 reads the partitions' netlists and parasitics with coupling capacitance kept.
 

@@ -8,15 +8,20 @@ file mkdir $early_dir
 read_db $::env(EARLY_SOURCE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# the timing model must not carry the outside driver
-rename set_driving_cell set_driving_cell_skipped
-proc set_driving_cell {args} {}
+# the timing model must not carry the outside driver nor the outside load
+# (flow/views.tcl says why the load is dropped while the SDC is read)
+foreach command {set_driving_cell set_load} {
+  rename $command ${command}_skipped
+  proc $command {args} {}
+}
 if {[info exists ::env(EARLY_TREE)] && $::env(EARLY_TREE)} {
   set ::clock_tree_built 1
 }
 read_constraints
-rename set_driving_cell ""
-rename set_driving_cell_skipped set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command ""
+  rename ${command}_skipped $command
+}
 
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
