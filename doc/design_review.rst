@@ -10,7 +10,7 @@ design step by step and reported only faults that it could show with a failing
 case. A second review then worked the register port, the resets and the IR-drop
 analysis again. Findings R1 to R8 come from the first review and C1 to C5 from
 the second. D1 was found in the layout runs and D2 in a sign-off run. R1 to D2
-are fixed in the specification and in the design. E1 to E6 were found in the
+are fixed in the specification and in the design. E1 to E7 were found in the
 work after release 1.0, from its records and its layouts. The last column
 names the testbench runs (``+test=NAME``), tests or layout runs that check
 each fix. Every testbench run named there passes on the RTL.
@@ -103,8 +103,8 @@ each fix. Every testbench run named there passes on the RTL.
    * - E1
      - Hold timed through the partition's timing view. The view holds one clock-to-output table an output, from the late path, so the top read ``hdr_data[37]`` hold 15.4 ps better than flat timing at FF, and the ECO partition's header outputs up to 138.7 ps better.
      - high
-     - The views stage adds an early group to each output and derates the inputs' hold margins. ``make view-hold`` compares hold through the views with flat timing at every partition output. Open: 18 to 31 paths a case, from outputs with a long inner wire, read more than 2 ps worse (up to 6.7 ps), and the ECO partition's views read 0.79 ps better at SS.
-     - tests/test_view_hold.py (the late-only view fails); ``make view-hold`` on the release 1.0 layouts (doc/integration.rst)
+     - The views stage adds an early group to each output and derates the inputs' hold margins (see E7 for its tables). ``make view-hold`` compares hold through the views with flat timing at every partition output. Open: with run encap_pipe-r10's views in release 1.0's tops, 8 ``scan_out`` paths read more than 2 ps worse at FF (up to 4.2 ps), and at SS 192 paths (560 for the ECO) read up to 1.15 ps (1.28 ps) better.
+     - tests/test_view_hold.py (the late-only view fails); ``make view-hold`` (doc/integration.rst, section Hold through the partition's timing views)
    * - E2
      - The partition's global-route stage repaired hold to 22 ps, the routed 10 ps plus a 12 ps guard for the move to the extracted wires, and added 1,846 buffers on endpoints already at +7.5 ps. The move has no bias (-0.7 ps median at FF), only spread.
      - medium
@@ -130,6 +130,11 @@ each fix. Every testbench run named there passes on the RTL.
      - low
      - Fixed. Flat timing keeps coupling capacitance at both levels.
      - measured on the release 1.0 layouts with ``make view-hold``; tests/test_flat_timing.py passes unchanged
+   * - E7
+     - The views of run encap_pipe-r10 read hold on every partition output 1.1 to 14.3 ps better than flat timing at FF (``hdr_data[25]``), where r8's, from the same script, had read none better. ``write_timing_model`` had run after the session timed the design with the SDC's 10 fF on the header outputs, which OpenSTA kept in each port's reduced net (223.0 ps at ``hdr_data[25]`` against 207.9 ps in a fresh session); the early tables were moved from those delays by shifts measured without derates; and each output's inner net was counted again as its pin capacitance.
+     - high
+     - Fixed in the views stage: the SDC's port loads are left out of its session, the tables are anchored on arrivals and port slews measured there with no load and no derates, and outputs carry no capacitance.
+     - ``make view-hold`` with r10's views in release 1.0's tops: FF none better (was 14.3 ps), 8 paths more than 2 ps worse; SS 1.15 ps better at most (doc/integration.rst)
 
 The first review also checked cases that hold as specified: record wrap
 (granule 1022 with four granules and granule 1023 with one), slot writes
