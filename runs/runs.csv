@@ -51,3 +51,4 @@ release-1.0,quinag_encap,ECO signoff (make signoff from an empty build folder),9
 encap_pipe-r9,encap_pipe,signoff,99.6,0.0,10.2,0,0,3729.0,ef13d6f (SIGNOFF FAIL on record alone as figures moved; with --record SIGNOFF PASS 28),1795
 quinag_encap-r12,quinag_encap,route (ECO round 1 left 1760 router markers; stopped),-12.6,-26.4,-5.5,,1760,,330f04e and 77d8fb0 on r11's placement; tree stage 1,406 hold buffers; extracted figures before the ECO stage,
 encap_pipe-r10,encap_pipe,signoff,70.6,0.0,5.8,0,0,3667.4,71338f5 on r9's placement (SIGNOFF PASS 28 with --record),682
+encap_pipe_eco-r2,encap_pipe,ECO signoff,83.5,0.0,10.3,0,0,3722.1,0123175 on r10's routed partition (SIGNOFF PASS 28 with --record),686
