@@ -43,7 +43,7 @@ setup +140.1 ps). Its rows now replace them in runs/signoff.csv.
    * - Hold at FF
      - +11.2 ps
      - +5.8 ps
-     - +10.3 ps (``u_input.write_select[0]`` to ``u_profile0.we``, shift mode)
+     - +10.3 ps (``u_input.write_select[0]`` to ``u_profile0.we``, func and shift modes)
    * - Total power
      - 24.93 mW
      - 24.75 mW
