@@ -43,8 +43,9 @@ quinag_encap-r5):
 
 The partition's figures come from run encap_pipe-r10 (commit 71338f5,
 `signoff run signoff/encap_pipe.toml --record`), where hold is repaired on the
-extracted wires only and with delay cells; the fill-byte ECO's still
-from its sign-off on the layout of run encap_pipe-r8 (commit cdb6d64). The top's routed figures come
+extracted wires only and with delay cells; the fill-byte ECO's from run
+encap_pipe_eco-r2, the ECO on r10's layout (views of commit 0123175,
+`make eco-signoff` with `--record`). The top's routed figures come
 from run quinag_encap-r11 (layout of commit 271f478, ECO rounds 1 to 7,
 `signoff run signoff/quinag_encap.toml --record`, build/signoff/quinag_encap-r11h):
 the route stage of run r10, with the ECO stage's clock balance on the
@@ -65,8 +66,8 @@ folder recorded the same figures (section Release 1.0).
 | Partition layers | M1 to M6 | signals on M2 to M6, power pins on M6, no DRC or router marker | encap_pipe-r10 |
 | Partition IR drop | 1.0% of the 2.5% | 0.37% at 24.7 mW | encap_pipe-r10 |
 | Partition port register skew | within 50 ps | 31.1 ps | encap_pipe-r10 |
-| ECO cell area | at most 1.03 times the baseline | 1.0142 (3,900.73 against 3,846.10 um2) | ECO on encap_pipe-r8 |
-| ECO timing | slack 0 or more | setup +140.1 ps at SS, hold +11.2 ps at FF | ECO on encap_pipe-r8 |
+| ECO cell area | at most 1.03 times the baseline | 1.0149 (3,722.14 against 3,667.35 um2; release 1.0: 1.0142) | encap_pipe_eco-r2 |
+| ECO timing | slack 0 or more | setup +83.5 ps at SS, `core_rst_n` to `lookup_valid`; hold +10.3 ps at FF, `u_input.write_select[0]` to `u_profile0.we` (release 1.0: +140.1 ps, +11.2 ps) | encap_pipe_eco-r2 |
 | SRAM clock advance | 70 to 120 ps at SS, 35 ps or more at FF | partition 81.6 to 96.2 ps at SS, 41.5 to 58.5 ps at FF; top 86.8 to 96.1 ps at SS, 81.9 to 90.2 ps at FF (r10: 8.7 to 56.7 ps at SS) | encap_pipe-r8, quinag_encap-r11 |
 | SRAM power | 3 mW each | 3 mW each with `macro_mw` at both levels | encap_pipe-r8, quinag_encap-r11 |
 | SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r8, quinag_encap-r11 |
@@ -87,7 +88,7 @@ folder recorded the same figures (section Release 1.0).
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch) | encap_pipe-r8, quinag_encap-r6, `make eco-function` |
 | ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +9.2 ps at SS, hold +9.8 ps at FF; flat func at FF +4.1 ps hold (-15.0 ps before its repair), func at SS +9.2 ps setup, shift +9.8 ps hold at FF | quinag_encap_eco-r3, -r4, `make flat-timing-eco` |
 | ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 268 cells added; no router marker, DRC and LVS pass; IR drop 1.23% at 117.69 mW | quinag_encap_eco-r3, -r4 |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; ECO partition PASS; top PASS, 29 checks; ECO top PASS, 29 checks; `--release` PASS at all four (release 1.0) | encap_pipe-r8, encap_pipe_eco-r1, quinag_encap-r11, quinag_encap_eco-r4, release-1.0 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS, 28 checks; ECO partition PASS, 28 checks; top PASS, 29 checks; ECO top PASS, 29 checks; `--release` PASS at all four (release 1.0) | encap_pipe-r10, encap_pipe_eco-r2, quinag_encap-r11, quinag_encap_eco-r4, release-1.0 |
 
 ## Status
 
