@@ -1,0 +1,70 @@
+quinag_encap-r13: the clock built in its stages, with run encap_pipe-r10's anchored views
+========================================================================================
+
+Run r13 is run r12's flow (commits 330f04e and 77d8fb0, the hold repair with
+delay cells of 71338f5) on the partition of run encap_pipe-r10 with its
+views written again at commit 0123175 (doc/integration.rst, section Hold
+through the partition's timing views). The views changed, so the top was
+built again from its floorplan, 8 threads a stage, with the ECO partition's
+runs and ``.ci/run`` beside it for part of the time. Two starts before it
+were stopped in placement and in the tree stage when the views were found to
+read hold up to 14.3 ps better than flat timing (design review, E7).
+
+Stage times (from the stage logs): floorplan to placement 10 minutes, tree
+stage 7, global route 6, route 71 (18 router markers after its passes), ECO
+round 1 98 (34 router passes), ECO round 2 begun at 01:14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r12 (r8's views, then the first early views)
+     - r13 (r10's anchored views)
+   * - Tree stage: hold cells (scripts/hold_buffers.py)
+     - 1,406
+     - 1,533 (1,080 on header paths, 237 input-port paths, 138 AXI port paths, 66 register to register, 9 scan hops, 3 SRAM pins)
+   * - Tree stage: setup at SS, hold at FF
+     - not recorded
+     - -6.7 ps (``core_rst_retimed_n``), +10.0 ps
+   * - Clock pads at global route
+     - 144 BUFx2 and 38 HB4xp67
+     - 140 BUFx2 and 38 HB4xp67
+   * - Global route: setup at SS, hold at FF
+     - -61.6 ps, -7.5 ps
+     - -70.3 ps (``site_sel[2]`` to ``pipe3_wr_data[77]``), -14.5 ps
+   * - Register groups on the global-route estimate
+     - within 10.5 ps at SS and 17.3 ps at FF
+     - within 19.7 ps at SS and 19.0 ps at FF (``north1_gated_clock``)
+   * - Route stage
+     - 93 min, 15 markers
+     - 71 min, 18 markers
+   * - Extracted wires before the ECO stage: setup at SS, hold at SS and FF
+     - -12.6 ps, -30.8 ps, -5.5 ps
+     - -18.7 ps, -41.8 ps, -15.6 ps
+   * - ECO round 1 (pads on the extracted wires, repair)
+     - 1,231 hold buffers, 1,352 cells, 2,368 nets; 1,760 markers after 64 passes, stopped
+     - 53 hold buffers, 58 slew buffers, pads moved at 16 of 19 taps; 180 cells, 317 nets; 0 markers after 34 passes, 98 min
+   * - Before ECO round 2: setup at SS, hold at SS and FF
+     - not reached
+     - -11.5 ps (``queue_row[11]`` to ``pipe2_wr_data[11]``), +17.8 ps, +2.6 ps
+
+Before round 2 the flat timing of the repair (func mode at FF, all four
+sites) read hold +3.3 ps and setup +224.1 ps and passed, and no register
+read worse flat than through the views, so the flat repair set no gap: the
+views no longer hide hold at the top. Round 2 then repaired 145 endpoints
+under the 10 ps margin with 145 hold cells and 3 slew buffers, 149 cells and
+296 nets in all, and routed again.
+
+Its setup repair found no violation, although the loaded top read -11.5 ps
+at SS. The net that ``repair_design`` had just buffered on that path
+(``queue_row[11]``'s inverter) lost its extracted parasitics and was timed
+with the wire-load model (EST-0027), which reads no wire: a probe on
+round 1's database read -11.48 ps loaded and +1.88 ps after
+``repair_design`` alone. The ECO rounds' repairs are therefore blind on the
+nets that they change. The path runs from the west region to site 2 with
+slews of 139 to 203 ps, and its launch register is clocked 137 ps after the
+capture register. Not mended in this run.
+
+Not yet run on this layout at the time of this record: the end of round 2,
+the final stage, the sign-off, flat timing, the clock-group check, the view
+check and the hold-cell count of the routed top.
