@@ -43,7 +43,7 @@ round 1 98 (34 router passes), ECO round 2 begun at 01:14.
      - -18.7 ps, -41.8 ps, -15.6 ps
    * - ECO round 1 (pads on the extracted wires, repair)
      - 1,231 hold buffers, 1,352 cells, 2,368 nets; 1,760 markers after 64 passes, stopped
-     - 53 hold buffers, 58 slew buffers, pads moved at 16 of 19 taps; 180 cells, 317 nets; 0 markers after 34 passes, 98 min
+     - 53 hold buffers, 58 slew buffers, pads changed at 12 of 18 group taps (one to four a tap); 180 cells, 317 nets; 0 markers after 34 passes, 98 min
    * - Before ECO round 2: setup at SS, hold at SS and FF
      - not reached
      - -11.5 ps (``queue_row[11]`` to ``pipe2_wr_data[11]``), +17.8 ps, +2.6 ps
