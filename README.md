@@ -94,9 +94,9 @@ folder recorded the same figures (section Release 1.0).
 
 Release 1.0 is made, at commit 020302e, from one `make signoff` in a clean
 checkout with an empty build folder (section Release 1.0). Release 1.1 is in
-work (section Release 1.1): the partition of run encap_pipe-r10 is signed off
-and stands in the table of targets; the top's figures there are still release
-1.0's. Both levels pass `signoff` whole, for the baseline and for the fill-byte
+work (section Release 1.1): the partition of run encap_pipe-r10 and its
+fill-byte ECO (run encap_pipe_eco-r2) are signed off and stand in the table
+of targets; the top's figures there are still release 1.0's. Both levels pass `signoff` whole, for the baseline and for the fill-byte
 ECO: the partition in run encap_pipe-r8, the top in run quinag_encap-r11
 (seventh ECO round, layout of commit 271f478, build/signoff/quinag_encap-r11h),
 the ECO partition in run encap_pipe_eco-r1 (run again from the patched tree
@@ -219,55 +219,77 @@ has landed:
   gives 13 ps. Run encap_pipe-r10 (record runs/encap_pipe/encap_pipe-r10.rst)
   ends with 682 hold cells against r9's 1,795 and r8's 3,394: SIGNOFF PASS,
   cell area 3,667.35 um2 (0.954 of release 1.0's), hold +5.8 ps at FF, 24.745 mW.
-- The partition views carry early and late clock-to-output groups, the views
-  stage writes the partition's mean register insertion delay, and
-  `make view-hold` compares hold through the views with flat timing
+- The partition views carry early and late clock-to-output groups, anchored
+  on arrivals and port slews that the views stage measures without derates
+  or port loads, with no capacitance on the outputs (commits e5ba8d5 and
+  0123175; design review, E7). With run encap_pipe-r10's views in release
+  1.0's tops, `make view-hold` reads no partition output better than flat
+  timing at FF (the first early and late views had read all 2,392 paths
+  better, up to 14.3 ps), 8 `scan_out` paths up to 4.2 ps worse, and at SS
+  up to 1.15 ps better on 192 paths (1.28 ps on 560 for the ECO)
   (doc/integration.rst, section Hold through the partition's timing views).
+- The fill-byte ECO on run r10's partition (run encap_pipe_eco-r2, record
+  runs/encap_pipe/encap_pipe_eco-r2.rst): SIGNOFF PASS with `--record`,
+  cell area 3,722.14 um2 (1.0149 of the new baseline), 686 hold cells, setup
+  +83.5 ps, hold +10.3 ps, 24.80 mW.
 - The top balances its groups against the partition's mean register, builds
   its clock in the tree and global-route stages and closes in two ECO rounds
-  (specification, section Clock trees). Run quinag_encap-r12 (record
-  runs/quinag_encap/quinag_encap-r12.rst) took the tree stage from 3,505 to
-  1,406 hold buffers and the pads from 236 buffers to 144 buffers and 38 delay
-  cells, but its first ECO round, which met the new views with 1,231 hold
-  buffers on a routed top, left 1,760 router markers, and the run was stopped.
+  (specification, section Clock trees). Run quinag_encap-r12 stopped in its
+  first ECO round with 1,760 router markers after it met the first early
+  views with 1,231 hold buffers on a routed top. Run quinag_encap-r13
+  (record runs/quinag_encap/quinag_encap-r13.rst), on r10's anchored views,
+  holds 1,533 hold cells after its tree stage; its first ECO round routed 317
+  nets to no marker, and flat timing then read hold +3.3 ps at FF with no
+  register worse flat than through the views. Its second round is in work.
 - `make signoff` runs each level's sign-off with the release bars, so one run
   a level serves both, and adds the steps `view-hold`, `view-hold-eco` and
   `subsystem-goals` (signoff/subsystem_goals.toml: at most half of release
   1.0's hold buffers and 0.97 times its cell area, for the baseline and the
   ECO). `signoff run` refuses `--release` together with `--record`, so the
   record is written by a run of its own before the release build
-  (`make signoff SIGNOFF="signoff run --record" SIGNOFF_BARS=`).
+  (`make signoff SIGNOFF="signoff run --record" SIGNOFF_BARS=`). The ECO
+  top's sign-off, which comes last, runs on `SIGNOFF_CORES_LAST` (12) cores.
 - Worst-path excerpts are written by scripts/path_excerpts.py from the path
   that sets each figure.
+- The partition's ECO stage, run again at 8 threads on r10's routed
+  database, wrote the same database, parasitics, GDS and views byte for byte.
 
 Stage times measured so far, at 8 threads a stage, against release 1.0:
 
 | Stage | Release 1.0 | Release 1.1 runs | Source |
 |---|---|---|---|
-| Partition, global route to final | 64 min | 61 min (global route 7, route 39, ECO 14, final 1) | encap_pipe-r9 |
-| Top, tree stage and global route | 12 min | 16 min | quinag_encap-r12 |
-| Top, route stage | 85 min | 93 min | quinag_encap-r12 |
-| Top, ECO rounds | 331 min (7 rounds) | first round 87 min, 2,368 nets routed again, not converged | quinag_encap-r12 |
-| Release runs after `make signoff` | about 60 min | none, `make signoff` applies the bars | Makefile |
+| Partition, synthesis to placement | 12 min | not run again (r10 starts from r9's placement) | release 1.0 |
+| Partition, tree stage to views | 68 min | 73 min (tree 4, global route 2, route 48, ECO 14, final and views 5), beside other runs | encap_pipe-r10 |
+| ECO partition | 38 min | 30 min (routes 13, ECO 13, final and views 4) | encap_pipe_eco-r2 |
+| Top, floorplan to global route | 30 min | 28 min (placement 10, tree 7, global route 6) | quinag_encap-r13 |
+| Top, route stage | 85 min | 71 min | quinag_encap-r13 |
+| Top, ECO rounds | 331 min (7 rounds) | round 1 98 min (317 nets, 34 router passes); round 2 in work | quinag_encap-r13 |
+| ECO top and its sign-off | 57 and 63 min | not run on the new layouts | release 1.0 |
+
+On these figures the chain from an empty folder (partition 85 minutes, top
+to global route 28, route 71, two ECO rounds about 160, final 7, ECO top 57,
+ECO top sign-off 30 to 63) is 7.3 to 7.9 hours at 8 threads, over the
+6.5-hour goal; the ECO rounds are the stage that must shrink. Each ECO round's route runs the router's first passes on
+the whole top (17 and 15 minutes at 8 threads in release 1.0's fourth round,
+for 12 nets), so a round costs 35 minutes or more whatever it changes.
 
 Open for release 1.1:
 
-- The hold-buffer goal is not shown on a routed top. Four partitions of run
-  r10 hold 2,728; the top's run r12 had 1,406 after its tree stage (repaired
-  with buffers through the old views) and added 1,231 in its first ECO round,
-  most on header paths that the early views read correctly.
-- No top has been routed clean with the new flow: the next run repairs the
-  header paths in the tree stage through the new views, with delay cells.
-- `make view-hold` fails on the release 1.0 layouts: 18 to 31 paths a case,
-  from outputs with a long inner wire (`scan_out`, `hdr_tag[2]`), read more
-  than 2 ps worse through the views than flat (up to 6.7 ps), and the ECO
-  partition's views read 0.79 ps better at SS.
-- The ECO partition on run encap_pipe-r9 failed its frozen clock-tree check,
-  since its ECO stage moved an SRAM feed; the stage now moves none
-  (commit 2cbfcde). Its other checks passed, at 1.0146 times the new
-  baseline's area.
-- No build from an empty folder has run, so the 6.5-hour build is not shown;
-  the top's route stage (93 min) and its ECO rounds are the longest stages.
+- No top has been signed off with the new flow, so the subsystem's hold-cell
+  and area goals are not shown on routed tops. The partitions of run r10
+  hold 2,728 hold cells and the top's tree stage 1,533 (release 1.0: 18,090
+  in all; goal at most 9,045).
+- The ECO rounds' repairs time the nets that they change with the wire-load
+  model, which reads no wire (record of run r13): round 2 of r13 read setup
+  -11.5 ps at SS on `queue_row[11]` to `pipe2_wr_data[11]` and repaired
+  nothing. The fix (timing changed nets on the global-route estimate) is not
+  made.
+- `make view-hold` still fails: 8 `scan_out` paths at FF read more than 2 ps
+  worse through the views (up to 4.2 ps), and at SS header outputs read up to
+  1.15 ps better (1.28 ps for the ECO). Three forms of the views were tried
+  (constant shift, derates once with no output capacitance, anchored tables);
+  what remains is the one-load table against the wires around each port.
+- No build from an empty folder has run, so the 6.5-hour build is not shown.
 
 ## Tools
 
