@@ -56,14 +56,15 @@ under the 10 ps margin with 145 hold cells and 3 slew buffers, 149 cells and
 296 nets in all, and routed again.
 
 Its setup repair found no violation, although the loaded top read -11.5 ps
-at SS. The net that ``repair_design`` had just buffered on that path
-(``queue_row[11]``'s inverter) lost its extracted parasitics and was timed
-with the wire-load model (EST-0027), which reads no wire: a probe on
-round 1's database read -11.48 ps loaded and +1.88 ps after
-``repair_design`` alone. The ECO rounds' repairs are therefore blind on the
-nets that they change. The path runs from the west region to site 2 with
-slews of 139 to 203 ps, and its launch register is clocked 137 ps after the
-capture register. Not mended in this run.
+at SS. Two probes on round 1's database show why: ``repair_design``, which
+runs first, buffered the inverter on ``queue_row[11]`` for its slew (20.4 fF,
+139 ps), and the path then read +1.88 ps, both with the nets that it changed
+timed by the wire-load model (EST-0027) and with them estimated from
+placement under the extracted parasitics. The path runs from the west region
+to site 2 with slews of 139 to 203 ps, and its launch register is clocked
+137 ps after the capture register. Round 1's setup repair had read +3.5 ps
+on its new nets, which the extracted wires of its route then read -11.5 ps:
+whether round 2's buffer holds on routed wires shows only after its route.
 
 Not yet run on this layout at the time of this record: the end of round 2,
 the final stage, the sign-off, flat timing, the clock-group check, the view

@@ -279,11 +279,11 @@ Open for release 1.1:
   and area goals are not shown on routed tops. The partitions of run r10
   hold 2,728 hold cells and the top's tree stage 1,533 (release 1.0: 18,090
   in all; goal at most 9,045).
-- The ECO rounds' repairs time the nets that they change with the wire-load
-  model, which reads no wire (record of run r13): round 2 of r13 read setup
-  -11.5 ps at SS on `queue_row[11]` to `pipe2_wr_data[11]` and repaired
-  nothing. The fix (timing changed nets on the global-route estimate) is not
-  made.
+- The ECO rounds repair setup on estimated wires for the nets that they
+  change: round 1 of r13 read +3.5 ps after its repair and its route's
+  extracted wires -11.5 ps at SS (`queue_row[11]` to `pipe2_wr_data[11]`, a
+  path across the die with slews up to 203 ps). Whether round 2 holds is not
+  known yet.
 - `make view-hold` still fails: 8 `scan_out` paths at FF read more than 2 ps
   worse through the views (up to 4.2 ps), and at SS header outputs read up to
   1.15 ps better (1.28 ps for the ECO). Three forms of the views were tried
