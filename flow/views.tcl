@@ -108,7 +108,7 @@ foreach pin [dict keys $checked] {
   }
 }
 
-# late tables of the outputs and the first two loads of their index
+# late tables of the outputs and the first two loads of each table's index
 set tables {}
 set indexes {}
 foreach pin [dict keys $clocked] {
@@ -117,17 +117,16 @@ foreach pin [dict keys $clocked] {
   foreach line [lrange $lines $first $last] {
     if {[regexp {^        ((?:cell|rise|fall)_(?:rise|fall|transition))\(} $line -> table]} {
     } elseif {$table ne "" && [regexp {^          index_1\("([^"]*)"\);$} $line -> loads]} {
-      lappend indexes [lrange [lmap load [split $loads ,] {string trim $load}] 0 1]
+      set loads [lrange [lmap load [split $loads ,] {string trim $load}] 0 1]
+      lassign $loads load0 load1
+      if {![string is double -strict $load0] || ![string is double -strict $load1] || $load1 <= $load0} {
+        error "output $pin has a $table table without two rising loads: $loads"
+      }
+      dict set indexes $pin $table $loads
     } elseif {$table ne "" && [regexp {^          values\("([^"]*)"\);$} $line -> values]} {
       dict set tables $pin $table [split $values ,]
     }
   }
-}
-set indexes [lsort -unique $indexes]
-lassign [lindex $indexes 0] load0 load1
-if {[llength $indexes] != 1 || ![string is double -strict $load0] || ![string is double -strict $load1]
-    || $load1 <= $load0} {
-  error "the output tables do not share one load index: $indexes"
 }
 
 # The model's tables are anchored on arrivals and slews measured here with no
@@ -137,8 +136,8 @@ if {[llength $indexes] != 1 || ![string is double -strict $load0] || ![string is
 # table is scaled by the measured arrival over its value drawn back to no
 # load, and each slew table moved by the measured port slew less its own
 # (the model leaves out the slew that the net adds to the port).
-proc at_no_load {values} {
-  global load0 load1
+proc at_no_load {values loads} {
+  lassign $loads load0 load1
   lassign $values value0 value1
   return [expr {$value0 - ($value1 - $value0) / ($load1 - $load0) * $load0}]
 }
@@ -214,12 +213,12 @@ foreach pin $pins {
     lassign [dict get $anchors $pin $edge] anchor_arrival late_slew early_slew
     set delays [dict get $tables $pin cell_$edge]
     set slews [dict get $tables $pin ${edge}_transition]
-    if {[at_no_load $delays] <= 0} {
+    if {[at_no_load $delays [dict get $indexes $pin cell_$edge]] <= 0} {
       error "output $pin has a $edge delay table that does not stay above zero at no load"
     }
-    set ratio [expr {$anchor_arrival / [at_no_load $delays]}]
+    set ratio [expr {$anchor_arrival / [at_no_load $delays [dict get $indexes $pin cell_$edge]]}]
     set delays [lmap delay $delays {expr {$delay * $ratio}}]
-    set slew_shift [expr {$late_slew - [at_no_load $slews]}]
+    set slew_shift [expr {$late_slew - [at_no_load $slews [dict get $indexes $pin ${edge}_transition]]}]
     set slews [lmap slew $slews {expr {$slew + $slew_shift}}]
     dict set tables $pin cell_$edge $delays
     dict set tables $pin ${edge}_transition $slews
