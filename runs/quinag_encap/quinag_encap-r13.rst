@@ -12,7 +12,11 @@ read hold up to 14.3 ps better than flat timing (design review, E7).
 
 Stage times (from the stage logs): floorplan to placement 10 minutes, tree
 stage 7, global route 6, route 71 (18 router markers after its passes), ECO
-round 1 98 (34 router passes), ECO round 2 begun at 01:14.
+round 1 98 (34 router passes), ECO round 2 36 (6 router passes, 01:14 to
+01:50), final stage 4. The views stage then stopped on the top's outputs,
+whose tables use more than one load index; it now draws each table back on
+its own index (commit 14414cd, the partition's views byte for byte as
+before) and wrote the top's views.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +70,34 @@ to site 2 with slews of 139 to 203 ps, and its launch register is clocked
 on its new nets, which the extracted wires of its route then read -11.5 ps:
 whether round 2's buffer holds on routed wires shows only after its route.
 
-Not yet run on this layout at the time of this record: the end of round 2,
-the final stage, the sign-off, flat timing, the clock-group check, the view
-check and the hold-cell count of the routed top.
+Round 2 routed to no marker. On its extracted wires (final stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r13 final stage
+   * - Setup at SS
+     - -20.4 ps, TNS -30.9 ps: ``queue_row[11]`` to ``pipe2_wr_data[11]`` and ``pipe3_wr_data[11]``
+   * - Hold at FF and SS
+     - +8.9 ps, +25.4 ps
+   * - Setup at FF
+     - +224.8 ps
+   * - Cells
+     - 19,170 (10,145 buffers and inverters)
+   * - Hold cells (scripts/hold_buffers.py)
+     - 1,731: 1,217 on header paths (213, 312, 335 and 357 at sites 0 to 3), 241 input-port paths, 138 AXI port paths, 108 register to register, 20 scan hops, 7 SRAM pins
+
+Round 2's slew buffer on the path (``wire12260``, a BUFx2 on 19.8 fF at
+130 ps) read the path +1.88 ps on estimated wires; routed, it reads -20.4 ps,
+8.9 ps worse than before the round. The path carries about 785 ps of data
+delay from the west region to sites 2 and 3, and the clock reaches its
+launch register 137 ps after its capture registers, so it has no room for a
+slow stage. The top therefore misses setup at sign-off on this layout.
+
+With four partitions of run encap_pipe-r10 (682 hold cells each) the
+subsystem holds 4,459 hold cells, against release 1.0's 18,090 and the goal
+of at most 9,045.
+
+Begun on this layout at the time of this record: ``signoff run --record``
+(7 cores), ``make flat-timing`` and the ECO top (``make eco-top``).

@@ -238,9 +238,13 @@ has landed:
   first ECO round with 1,760 router markers after it met the first early
   views with 1,231 hold buffers on a routed top. Run quinag_encap-r13
   (record runs/quinag_encap/quinag_encap-r13.rst), on r10's anchored views,
-  holds 1,533 hold cells after its tree stage; its first ECO round routed 317
-  nets to no marker, and flat timing then read hold +3.3 ps at FF with no
-  register worse flat than through the views. Its second round is in work.
+  holds 1,533 hold cells after its tree stage; its two ECO rounds routed 317
+  and 296 nets to no marker (98 and 36 minutes), and before the second,
+  flat timing read hold +3.3 ps at FF with no register worse flat than
+  through the views. Its final stage has 1,731 hold cells (4,459 in the
+  subsystem with four r10 partitions, against 18,090 in release 1.0), hold
+  +8.9 ps at FF, and misses setup at SS by 20.4 ps on `queue_row[11]` to
+  `pipe2_wr_data[11]`.
 - `make signoff` runs each level's sign-off with the release bars, so one run
   a level serves both, and adds the steps `view-hold`, `view-hold-eco` and
   `subsystem-goals` (signoff/subsystem_goals.toml: at most half of release
@@ -263,27 +267,28 @@ Stage times measured so far, at 8 threads a stage, against release 1.0:
 | ECO partition | 38 min | 30 min (routes 13, ECO 13, final and views 4) | encap_pipe_eco-r2 |
 | Top, floorplan to global route | 30 min | 28 min (placement 10, tree 7, global route 6) | quinag_encap-r13 |
 | Top, route stage | 85 min | 71 min | quinag_encap-r13 |
-| Top, ECO rounds | 331 min (7 rounds) | round 1 98 min (317 nets, 34 router passes); round 2 in work | quinag_encap-r13 |
+| Top, ECO rounds | 331 min (7 rounds) | 134 min: round 1 98 (317 nets, 34 router passes), round 2 36 (296 nets, 6 passes) | quinag_encap-r13 |
 | ECO top and its sign-off | 57 and 63 min | not run on the new layouts | release 1.0 |
 
 On these figures the chain from an empty folder (partition 85 minutes, top
-to global route 28, route 71, two ECO rounds about 160, final 7, ECO top 57,
-ECO top sign-off 30 to 63) is 7.3 to 7.9 hours at 8 threads, over the
-6.5-hour goal; the ECO rounds are the stage that must shrink. Each ECO round's route runs the router's first passes on
+to global route 28, route 71, two ECO rounds 134, final and views 10, ECO
+top 57, ECO top sign-off 30 to 63) is 6.9 to 7.5 hours at 8 threads, over
+the 6.5-hour goal; the first ECO round's router passes are the stage that
+must shrink. Each ECO round's route runs the router's first passes on
 the whole top (17 and 15 minutes at 8 threads in release 1.0's fourth round,
 for 12 nets), so a round costs 35 minutes or more whatever it changes.
 
 Open for release 1.1:
 
-- No top has been signed off with the new flow, so the subsystem's hold-cell
-  and area goals are not shown on routed tops. The partitions of run r10
-  hold 2,728 hold cells and the top's tree stage 1,533 (release 1.0: 18,090
-  in all; goal at most 9,045).
-- The ECO rounds repair setup on estimated wires for the nets that they
-  change: round 1 of r13 read +3.5 ps after its repair and its route's
-  extracted wires -11.5 ps at SS (`queue_row[11]` to `pipe2_wr_data[11]`, a
-  path across the die with slews up to 203 ps). Whether round 2 holds is not
-  known yet.
+- No top has been signed off with the new flow. Run r13's top misses setup
+  at SS by 20.4 ps on the path from `queue_row[11]` in the west region to
+  `pipe2_wr_data[11]` and `pipe3_wr_data[11]` (about 785 ps of data delay,
+  launch clock 137 ps after capture); its second ECO round's slew buffer
+  read the path +1.88 ps on estimated wires and made it 8.9 ps worse once
+  routed. Its hold-cell count (1,731 in the top, 4,459 in the subsystem)
+  meets the goal of at most 9,045 on that unsigned layout; the area goal
+  and the ECO's are not shown.
+- The ECO top has not been rebuilt on the new layouts.
 - `make view-hold` still fails: 8 `scan_out` paths at FF read more than 2 ps
   worse through the views (up to 4.2 ps), and at SS header outputs read up to
   1.15 ps better (1.28 ps for the ECO). Three forms of the views were tried
