@@ -101,3 +101,9 @@ of at most 9,045.
 
 Begun on this layout at the time of this record: ``signoff run --record``
 (7 cores), ``make flat-timing`` and the ECO top (``make eco-top``).
+
+The layout picture of the final stage is
+runs/quinag_encap/quinag_encap-r13-final.png: the write broadcast runs from
+the west region along the north edge of the four sites, and the failing path
+is its longest leg. The path as the final stage reports it is in
+runs/quinag_encap/quinag_encap-r13-setup-final-SS.txt.
