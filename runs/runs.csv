@@ -52,4 +52,4 @@ encap_pipe-r9,encap_pipe,signoff,99.6,0.0,10.2,0,0,3729.0,ef13d6f (SIGNOFF FAIL 
 quinag_encap-r12,quinag_encap,route (ECO round 1 left 1760 router markers; stopped),-12.6,-26.4,-5.5,,1760,,330f04e and 77d8fb0 on r11's placement; tree stage 1,406 hold buffers; extracted figures before the ECO stage,
 encap_pipe-r10,encap_pipe,signoff,70.6,0.0,5.8,0,0,3667.4,71338f5 on r9's placement (SIGNOFF PASS 28 with --record),682
 encap_pipe_eco-r2,encap_pipe,ECO signoff,83.5,0.0,10.3,0,0,3722.1,0123175 on r10's routed partition (SIGNOFF PASS 28 with --record),686
-quinag_encap-r13,quinag_encap,final (flow report),-20.4,-30.9,8.9,,0,,14414cd (r12's flow on encap_pipe-r10 with anchored views); setup missed on queue_row[11] to pipe2_wr_data[11],1731
+quinag_encap-r13,quinag_encap,signoff (SIGNOFF FAIL: slack, electrical; power, ir, levels not run),-20.4,-30.9,8.9,0,0,2804.1,14414cd (r12's flow on encap_pipe-r10 with anchored views); setup missed on queue_row[11] to pipe2_wr_data[11],1731

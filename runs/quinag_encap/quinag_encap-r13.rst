@@ -99,8 +99,29 @@ With four partitions of run encap_pipe-r10 (682 hold cells each) the
 subsystem holds 4,459 hold cells, against release 1.0's 18,090 and the goal
 of at most 9,045.
 
-Begun on this layout at the time of this record: ``signoff run --record``
-(7 cores), ``make flat-timing`` and the ECO top (``make eco-top``).
+Checks on this layout:
+
+- ``signoff run signoff/quinag_encap.toml --record`` (7 cores, 35 minutes):
+  SIGNOFF FAIL, 24 passed (DRC in 2,068 s, LVS and routing among them);
+  failed ``slack`` (setup -20.4 ps at SS, ``queue_row[11]`` to
+  ``pipe2_wr_data[11]``, 2 of 10,253 endpoints, -30.9 ps in all) and
+  ``electrical`` (2 pins over the 0.32 ns slew limit at SS, ``_09126_/Y``
+  0.340 ns and ``_09119_/Y`` 0.340 ns); ``power``, ``ir`` and ``levels``
+  could not run, since this build folder held no sign-off report of the
+  partition (they were run again with run encap_pipe-r10's report, below).
+  Hold +8.9 ps at FF, cell area 2,804.1 um2 (release 1.0: 2,986.76 um2).
+  The run wrote its figures into runs/signoff.csv although it failed; that
+  file was restored, and r11's rows stay recorded.
+- ``make flat-timing``: func at FF passes (hold +4.0 ps, setup +235.1 ps);
+  func at SS fails on the same setup path (-20.4 ps; hold +25.4 ps); shift
+  passes at SS (hold +29.4 ps) and FF (hold +10.1 ps).
+- ``make clock-groups``: fails on one group, ``west_plain`` 21.8 ps before
+  the sites' mean at SS (limit 20 ps); the others lie within 15.5 ps.
+
+On this layout the subsystem's cell area would be 17,473.5 um2 with four r10
+partitions, 0.951 of release 1.0's 18,371.2 um2 (goal at most 0.97), and its
+hold cells 4,459 (goal at most 9,045); neither counts until a top is signed
+off.
 
 The layout picture of the final stage is
 runs/quinag_encap/quinag_encap-r13-final.png: the write broadcast runs from

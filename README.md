@@ -285,9 +285,12 @@ Open for release 1.1:
   `pipe2_wr_data[11]` and `pipe3_wr_data[11]` (about 785 ps of data delay,
   launch clock 137 ps after capture); its second ECO round's slew buffer
   read the path +1.88 ps on estimated wires and made it 8.9 ps worse once
-  routed. Its hold-cell count (1,731 in the top, 4,459 in the subsystem)
-  meets the goal of at most 9,045 on that unsigned layout; the area goal
-  and the ECO's are not shown.
+  routed. Its sign-off also fails on 2 pins over the slew limit at SS
+  (0.340 ns against 0.32 ns), and `make clock-groups` on `west_plain`,
+  21.8 ps before the sites at SS; DRC, LVS and routing pass, and flat
+  timing passes but for that setup path. On that unsigned layout the
+  subsystem's hold cells (4,459) and cell area (0.951 of release 1.0's)
+  would meet their goals; the ECO's are not shown.
 - The ECO top has not been rebuilt on the new layouts.
 - `make view-hold` still fails: 8 `scan_out` paths at FF read more than 2 ps
   worse through the views (up to 4.2 ps), and at SS header outputs read up to
