@@ -108,7 +108,9 @@ Checks on this layout:
   ``electrical`` (2 pins over the 0.32 ns slew limit at SS, ``_09126_/Y``
   0.340 ns and ``_09119_/Y`` 0.340 ns); ``power``, ``ir`` and ``levels``
   could not run, since this build folder held no sign-off report of the
-  partition (they were run again with run encap_pipe-r10's report, below).
+  partition. Run again with run encap_pipe-r10's sign-off report in place
+  (``--only power,ir,levels``, its own folder), all three pass: 116.50 mW
+  (release 1.0: 117.46 mW), IR drop 1.14% (1.23%).
   Hold +8.9 ps at FF, cell area 2,804.1 um2 (release 1.0: 2,986.76 um2).
   The run wrote its figures into runs/signoff.csv although it failed; that
   file was restored, and r11's rows stay recorded.
@@ -122,6 +124,14 @@ On this layout the subsystem's cell area would be 17,473.5 um2 with four r10
 partitions, 0.951 of release 1.0's 18,371.2 um2 (goal at most 0.97), and its
 hold cells 4,459 (goal at most 9,045); neither counts until a top is signed
 off.
+
+ECO top on this layout (``make eco-top``, 8 threads, 02:21 to 03:08 with
+the ECO partition's views written again): flat timing with the changed
+partition set no hold gap, the hold repair added 37 cells and routed 74 nets
+to no marker, and the ECO top holds 1,768 hold cells (1,731 + 37). Its
+final-stage figures: setup -20.4 ps at SS (the same path), hold +9.8 ps at
+FF. With four ECO partitions (686 hold cells each) the ECO subsystem would
+hold 4,512 hold cells. Its sign-off was not run in this session.
 
 The layout picture of the final stage is
 runs/quinag_encap/quinag_encap-r13-final.png: the write broadcast runs from

@@ -290,8 +290,11 @@ Open for release 1.1:
   21.8 ps before the sites at SS; DRC, LVS and routing pass, and flat
   timing passes but for that setup path. On that unsigned layout the
   subsystem's hold cells (4,459) and cell area (0.951 of release 1.0's)
-  would meet their goals; the ECO's are not shown.
-- The ECO top has not been rebuilt on the new layouts.
+  would meet their goals; power 116.50 mW, IR drop 1.14%. The ECO top on
+  it added 37 cells (1,768 hold cells; 4,512 in the ECO subsystem), misses
+  the same setup path and was not signed off.
+- The ECO top on r13 (`make eco-top`, 47 minutes with the ECO partition's
+  views) was not signed off.
 - `make view-hold` still fails: 8 `scan_out` paths at FF read more than 2 ps
   worse through the views (up to 4.2 ps), and at SS header outputs read up to
   1.15 ps better (1.28 ps for the ECO). Three forms of the views were tried
