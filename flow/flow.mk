@@ -76,7 +76,7 @@ SETTINGS = $(VT) | $(DONT_USE) | $(RTL_PARAMS) | $(CORE_UTILIZATION) $(ASPECT_RA
 # only then, so a new date alone rebuilds nothing. A missing input fails.
 define stamp
 	@mkdir -p $(STAMPS)
-	@set -o pipefail; { sha256sum $(1) && echo '$(SETTINGS)' ; } | sha256sum > $@.new
+	@set -o pipefail; { sha256sum $(1) && echo '$(SETTINGS)' $(if $(2),&& echo '$(2)') ; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -137,13 +137,18 @@ stage_input_route := global_route
 stage_input_eco := route
 stage_input_final := eco
 
-# a level may replace a stage script by setting STAGE_TCL_<stage>
+# a level may replace a stage script by setting STAGE_TCL_<stage>, and run
+# a stage on another thread count than THREADS by setting
+# STAGE_THREADS_<stage>. A stage's layout depends on its thread count, so a
+# count set so goes into the stage's stamp.
+stage_threads = $(if $(STAGE_THREADS_$(1)),threads $(STAGE_THREADS_$(1)))
+stage_env = $(if $(STAGE_THREADS_$(1)),THREADS=$(STAGE_THREADS_$(1)))
 define stage_rule
 STAGE_TCL_$(1) ?= $(FLOW_DIR)/$(1).tcl
 $(STAMPS)/$(1): $(OUT_DIR)/$(stage_input_$(1)).odb FORCE
-	$$(call stamp,$$< $$(sort $$(STAGE_TCL_$(1)) $(FLOW_DIR)/$(1).tcl) $$(STAGE_SOURCES_$(1)) $(OPENROAD_COMMON) $(SDC_FILES) $(BLOCK_VIEWS))
+	$$(call stamp,$$< $$(sort $$(STAGE_TCL_$(1)) $(FLOW_DIR)/$(1).tcl) $$(STAGE_SOURCES_$(1)) $(OPENROAD_COMMON) $(SDC_FILES) $(BLOCK_VIEWS),$$(call stage_threads,$(1)))
 $(OUT_DIR)/$(1).odb: $(STAMPS)/$(1)
-	$$(call openroad,$$(STAGE_TCL_$(1)),$(1))
+	$$(call openroad,$$(STAGE_TCL_$(1)),$(1),$$(call stage_env,$(1)))
 endef
 # a build that copies a stage's database instead (the top's ECO) lists it in SKIP_STAGES
 SKIP_STAGES ?=
@@ -161,9 +166,9 @@ eco_round_input = $(if $(filter 1,$(1)),route,eco$(shell expr $(1) - 1))
 eco_round_output = $(if $(filter $(ECO_ROUNDS),$(1)),eco,eco$(1))
 define eco_round_rule
 $(STAMPS)/eco$(1): $(OUT_DIR)/$(call eco_round_input,$(1)).odb FORCE
-	$$(call stamp,$$< $(OUT_DIR)/$(call eco_round_input,$(1)).spef $$(sort $$(STAGE_TCL_eco) $(FLOW_DIR)/eco.tcl) $$(STAGE_SOURCES_eco) $(OPENROAD_COMMON) $(SDC_FILES) $(BLOCK_VIEWS))
+	$$(call stamp,$$< $(OUT_DIR)/$(call eco_round_input,$(1)).spef $$(sort $$(STAGE_TCL_eco) $(FLOW_DIR)/eco.tcl) $$(STAGE_SOURCES_eco) $(OPENROAD_COMMON) $(SDC_FILES) $(BLOCK_VIEWS),$$(call stage_threads,eco))
 $(OUT_DIR)/$(call eco_round_output,$(1)).odb: $(STAMPS)/eco$(1)
-	$$(call openroad,$$(STAGE_TCL_eco),eco_round$(1),ECO_ROUND=$(1))
+	$$(call openroad,$$(STAGE_TCL_eco),eco_round$(1),ECO_ROUND=$(1) $$(call stage_env,eco))
 endef
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round_rule,$(round))))
 endif

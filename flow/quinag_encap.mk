@@ -39,6 +39,10 @@ STAGE_TCL_route := flow/quinag_encap/route.tcl
 STAGE_TCL_eco := flow/quinag_encap/eco.tcl
 # two rounds of a session each (flow/quinag_encap/eco.tcl)
 ECO_ROUNDS := 2
+# The route stage and the ECO rounds run while nothing else of the build
+# does, on 12 threads (run quinag_encap-r14); the rest on THREADS.
+STAGE_THREADS_route := 12
+STAGE_THREADS_eco := 12
 PLACE_CHECK_TCL := flow/quinag_encap/checks.tcl
 
 # top signals on M1 to M7, only M7 over the partitions

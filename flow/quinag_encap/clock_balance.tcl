@@ -513,13 +513,27 @@ proc balance_clocks {report_file {split 1} {cluster 0}} {
 
 # Loads whose slew at SS is still over 0.30 ns after the flow's repair, on
 # the extracted wires of the nets that it left as they were.
+# A driver over the limit counts by its loads: on run quinag_encap-r13 two
+# inverters drove partition inputs 128 um away at 0.340 ns, and the
+# partition's input pins carry no limit of their own.
 proc balance_electrical {report_file} {
   set report [open $report_file w]
   set violators {}
   foreach pin [balance_slew_violators [file rootname $report_file]_before.rpt] {
     set iterm [balance_iterm $pin]
-    if {[$iterm isOutputSignal]} continue
-    lappend violators $pin
+    if {[$iterm isOutputSignal]} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set name [[$load getInst] getName]/[[$load getMTerm] getName]
+        if {$name ni $violators} {
+          lappend violators $name
+        }
+      }
+      continue
+    }
+    if {$pin ni $violators} {
+      lappend violators $pin
+    }
   }
   puts $report "[llength $violators] input pins over their slew limit"
   balance_far_loads 300.0 $violators $report

@@ -236,17 +236,27 @@ foreach site $sites index {0 1 2 3} {
 }
 
 # Every register group gets a tap buffer at its centre, and the balance
-# after the tree puts a pad of delay buffers in front of it.
+# after the tree puts a pad of delay buffers in front of it. A tap further
+# than a line's stage from the buffer that feeds it is fed by a line of its
+# own. On run quinag_encap-r13 the west groups' taps hung on one wire from
+# the end of the return line: its 50 to 60 ps of wire delay, alike at SS and
+# FF, left west_plain 41 ps earlier at SS than at FF against the sites,
+# which whole pads (18.1 and 10.0 ps) can't bring within 17.6 ps at both,
+# and it ended 21.8 ps early at SS.
 set tree_nets {}
 set group_taps {}
 proc group_tap {name group source} {
-  global core_groups axi_groups tap_master tree_nets group_taps
+  global core_groups axi_groups tap_master tree_nets group_taps trunk_master
   if {[dict exists $core_groups $group]} {
     set iterms [dict get $core_groups $group]
   } else {
     set iterms [dict get $axi_groups $group]
   }
   lassign [sink_center $iterms] x y
+  lassign [[[$source getFirstOutput] getInst] getLocation] driver_x driver_y
+  if {abs([microns $driver_x] - $x) + abs([microns $driver_y] - $y) > 62.0} {
+    set source [clock_line ${name}_feed $trunk_master [list [microns $driver_x] [microns $driver_y]] [list $x $y] $source]
+  }
   set tap_net [clock_net ${name}_net]
   set tap [clock_buffer $name $tap_master $x $y $source $tap_net]
   foreach iterm $iterms { $iterm connect $tap_net }

@@ -28,6 +28,13 @@ set ::balance_tag $::env(PRIMARY_TAG)
 source $::env(FLOW_DIR)/quinag_encap/clock_balance.tcl
 source $::env(FLOW_DIR)/quinag_encap/flat_hold.tcl
 
+# A round's repair times the nets that it changes on placement estimates,
+# which their route then moves. On run quinag_encap-r13 the worst setup path
+# read +3.5 ps after round 1's repair and -11.5 ps once routed, and +1.88 ps
+# after round 2's and -20.4 ps once routed (15.0 and 22.3 ps), so setup is
+# repaired to 25 ps here. The sign-off's own margins do not move.
+set eco_setup_margin 25
+
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -68,7 +75,7 @@ proc eco_round {round spef balance} {
   repair_design
   balance_electrical $reports/eco_electrical_split$round.rpt
   repair_hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
   set changed {}
   dict for {name state} [cell_states] {

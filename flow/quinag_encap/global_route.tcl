@@ -39,7 +39,12 @@ balance_clocks $::env(OUT_DIR)/reports/global_route_clock_balance.rpt 0
 # Hold is repaired in the tree stage and on the routed wires in the ECO
 # stage. A hold repair here, on global-route wires, did not finish its first
 # pass on 3,389 endpoints in 20 minutes (run quinag_encap-r4).
+# Setup is repaired here, as in the partition: without it the write
+# broadcast reached the route at -18.7 ps at SS (run quinag_encap-r13), and
+# the ECO rounds, which time the nets that they change on estimates,
+# could not close it.
 repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
