@@ -612,6 +612,12 @@ arrival. The west region hangs on a line of trunk buffers that runs back from
 the middle of the row, so that its clock passes through as many trunk stages as
 the sites' does. ``axi_clk`` runs out and back along the same path a few rows
 lower, so that the AXI half of the handshake follows the core half across
+corners. A tap that stands more than one trunk stage (62 um) from the buffer
+that feeds it gets a line of trunk buffers of its own up to it, since an
+unrepeated wire's delay is the same at SS and FF while the sites' delay is
+mostly cells: on run quinag_encap-r13 the west groups hung on one such wire
+of 50 to 60 ps, and ``west_plain`` lay 41 ps earlier at SS than at FF
+against the sites, more than whole pads can bring within the 20 ps at both
 corners. The tree builder then builds each group's own tree.
 
 The top guarantees that the mean clock arrival of every register group lies
@@ -625,9 +631,14 @@ stages that own each part of it:
   placement estimates and feeds a leaf buffer that is still more than 25 ps
   late from earlier up its clock path.
 - The global-route stage sets the pads again on the global-route estimate, the
-  site pins' and the clock gates' included.
+  site pins' and the clock gates' included, and repairs setup on that
+  estimate.
 - The ECO stage sets them once more on the extracted wires of the route stage
-  and repairs, and repairs again on the wires of that first round.
+  and repairs, and repairs again on the wires of that first round. Its
+  repairs time the nets that they change on placement estimates, which moved
+  the worst setup path by 15.0 and 22.3 ps once routed (run
+  quinag_encap-r13), so they repair setup to 25 ps. The sign-off's margins
+  stay as they are.
 
 Hold at the top is repaired through the partition's timing views, which carry
 an early and a late clock-to-output group for each output. The ECO stage's
