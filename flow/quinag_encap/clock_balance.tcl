@@ -395,28 +395,6 @@ proc balance_slew {pin} {
   return [get_property [get_pins $pin] slew_max]
 }
 
-# A point (in database units) moved out of the 3 um beside any partition or
-# macro, across its nearest edge. On run quinag_encap-r14 a buffer split
-# halfway to a partition input stood in the row above the partition's pins,
-# and the router found no access point on the pin below it (DRT-1231).
-proc balance_clear_of_blocks {x y} {
-  set block [ord::get_db_block]
-  set clear [expr {3 * [$block getDbUnitsPerMicron]}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $clear}]
-    set right [expr {[$box xMax] + $clear}]
-    set bottom [expr {[$box yMin] - $clear}]
-    set top [expr {[$box yMax] + $clear}]
-    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
-    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-  }
-  return [list $x $y]
-}
-
 # A buffer halfway between a net's driver and a far group of its loads,
 # driving that group.
 proc balance_split {net loads report reason} {
@@ -435,7 +413,6 @@ proc balance_split {net loads report reason} {
   }
   set x [expr {($x / [llength $loads] + $driver_x) / 2}]
   set y [expr {($y / [llength $loads] + $driver_y) / 2}]
-  lassign [balance_clear_of_blocks $x $y] x y
   incr ::balance_count
   set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   insert_buffer -buffer_cell $::balance_split_cell -load_pins $pins \

@@ -43,6 +43,45 @@ proc cell_states {} {
   return $states
 }
 
+# New cells stand 3 um or more from any partition or macro, moved across the
+# nearest edge. On run quinag_encap-r14 a buffer split halfway to a partition
+# input stood in the row above the partition's pins, and the first round's
+# router found no access point on the pin below it (DRT-1231,
+# u_pipe3/wr_data[248]); its retry then removed the wires of every net of
+# the partition.
+proc keep_clear_of_blocks {before} {
+  set block [ord::get_db_block]
+  set clear [expr {3 * [$block getDbUnitsPerMicron]}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+        [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach zone $blocks {
+      lassign $zone left bottom right top
+      if {$x + $width <= $left || $x >= $right || $y + $height <= $bottom || $y >= $top} continue
+      set moves [list [list [expr {$x + $width - $left}] [expr {$left - $width}] $y] \
+        [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y + $height - $bottom}] $x [expr {$bottom - $height}]] \
+        [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "eco: $moved new cells moved clear of the partitions and macros"
+}
+
 # balance: pads (set again on the extracted wires) or flat (no balance: hold
 # repaired against flat timing)
 proc eco_round {round spef balance} {
@@ -89,6 +128,8 @@ proc eco_round {round spef balance} {
     global_route -end_incremental
     return
   }
+
+  keep_clear_of_blocks $before
 
   # only the new and resized cells move
   set locked {}
