@@ -75,12 +75,13 @@ Clock latency at the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's timing views carry the insertion delay of its latest register
-from the ``core_clk`` pin (``max_clock_tree_path``): 258.4 ps at SS, 194.1 ps
-at TT and 158.0 ps at FF in run encap_pipe-r9 (r8: 259.4, 194.6 and 158.4 ps).
-The views stage also writes the mean insertion delay of the partition's
-registers beside each view (``encap_pipe_<corner>.insertion``): 229.2 ps at
-SS, 172.4 ps at TT and 140.1 ps at FF in run encap_pipe-r9 (r8: 229.9 ps at SS
-and 140.5 ps at FF). The top balances its register groups against the pin
+from the ``core_clk`` pin (``max_clock_tree_path``): 262.4 ps at SS, 197.2 ps
+at TT and 160.7 ps at FF in run encap_pipe-r10 (r9: 258.4, 194.1 and 158.0
+ps; r8: 259.4, 194.6 and 158.4 ps). The views stage also writes the mean
+insertion delay of the partition's registers beside each view
+(``encap_pipe_<corner>.insertion``): 232.5 ps at SS, 175.1 ps at TT and
+142.4 ps at FF in run encap_pipe-r10 (r9: 229.2, 172.4 and 140.1 ps; r8:
+229.9 ps at SS and 140.5 ps at FF). The top balances its register groups against the pin
 arrival plus that mean. In release 1.0 it used the latest register, so its
 header registers sat 16 to 25 ps after the sites' register mean at FF. The
 release 1.0 top's tree delivers
