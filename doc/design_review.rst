@@ -10,7 +10,7 @@ design step by step and reported only faults that it could show with a failing
 case. A second review then worked the register port, the resets and the IR-drop
 analysis again. Findings R1 to R8 come from the first review and C1 to C5 from
 the second. D1 was found in the layout runs and D2 in a sign-off run. R1 to D2
-are fixed in the specification and in the design. E1 to E7 were found in the
+are fixed in the specification and in the design. E1 to E10 were found in the
 work after release 1.0, from its records and its layouts. The last column
 names the testbench runs (``+test=NAME``), tests or layout runs that check
 each fix. Every testbench run named there passes on the RTL.
@@ -135,6 +135,21 @@ each fix. Every testbench run named there passes on the RTL.
      - high
      - Fixed in the views stage: the SDC's port loads are left out of its session, the tables are anchored on arrivals and port slews measured there with no load and no derates, and outputs carry no capacitance.
      - ``make view-hold`` with r10's views in release 1.0's tops: FF none better (was 14.3 ps), 8 paths more than 2 ps worse; SS 1.15 ps better at most (doc/integration.rst)
+   * - E8
+     - The top missed setup by 20.4 ps at SS on the write broadcast (``queue_row[11]`` to ``pipe2_wr_data[11]``, run quinag_encap-r13). Its global-route stage repaired no setup, so the broadcast reached the route at -18.7 ps, and the ECO rounds time the nets that they change on estimates: the path read +3.5 ps after round 1's repair and -11.5 ps once routed, +1.88 ps after round 2's and -20.4 ps once routed.
+     - high
+     - The global-route stage repairs setup, as the partition's does, and the ECO rounds repair setup to 25 ps, the move measured on r13 (15.0 and 22.3 ps). The sign-off margins do not move.
+     - run quinag_encap-r14: global route -122.0 ps before the repair and +2.5 ps after it (16 cells resized, 6 inserted); extracted route +14.6 ps at SS (r13: -18.7 ps). Open: no r14 round has finished, so the sign-off figure is not known
+   * - E9
+     - ``west_plain`` ended 21.8 ps before the sites at SS (limit 20 ps; run quinag_encap-r13). Its tap hung on one unrepeated wire of 50 to 60 ps from the end of the return line; a wire's delay is alike at SS and FF while the sites' is mostly cells, so the group lay 41 ps earlier at SS than at FF, and whole pads (18.1 and 10.0 ps) left at best 17.6 ps at one corner.
+     - medium
+     - A tap more than one trunk stage (62 um) from its feed gets a line of trunk buffers of its own (specification, section Clock trees).
+     - run quinag_encap-r14, extracted route: without pads the group's spread is 67.5 ps (r13: 81.8 ps), and the first ECO round's balance expects 11.1 ps at worst (r13: 17.6 ps). Open: the global-route estimate read the west groups 58 ps later at SS against the sites than the routed wires, so the pads set there are set again in the ECO stage; no r14 round has finished
+   * - E10
+     - The router of an ECO round stopped on a partition pin without access point (DRT-1231, ``u_pipe3/wr_data[248]``, run quinag_encap-r14), on a net that the round had not changed. The retry, written for a cell, removed the wires of every net of the partition (888) and the router then held at 464 to 477 markers for 13 passes. A buffer split halfway to a partition input also stood over the partition's pin row.
+     - medium
+     - A stop on a partition or macro pin removes only the nets of that block's pins within 2 um a try; new cells of an ECO round keep 3 um from every partition and macro.
+     - the stopped first round of run quinag_encap-r14: the retry removed 11 nets where it had removed 888, and the partition's ECO stage on run encap_pipe-r10 wrote the same database byte for byte with the new retry. Open: the router of that round still held at about 460 markers (r13's round: none after 34 passes), from a cause not yet read
 
 The first review also checked cases that hold as specified: record wrap
 (granule 1022 with four granules and granule 1023 with one), slot writes

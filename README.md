@@ -245,6 +245,18 @@ has landed:
   subsystem with four r10 partitions, against 18,090 in release 1.0), hold
   +8.9 ps at FF, and misses setup at SS by 20.4 ps on `queue_row[11]` to
   `pipe2_wr_data[11]`.
+- Run quinag_encap-r14 (record runs/quinag_encap/quinag_encap-r14.rst, in
+  work) takes the fixes of design review E8 to E10: setup repaired at global
+  route (+2.5 ps at SS on the estimate, from -122.0 ps) and to 25 ps in the
+  ECO rounds, a clock line of its own for a tap far from its feed, slew
+  drivers split by their loads, and new ECO cells kept 3 um from the
+  partitions. Its extracted route reads setup +14.6 ps at SS (r13: -18.7 ps),
+  and its first ECO round's balance expects every group within 13.8 ps (r13:
+  17.6 ps). That round's router stopped on a partition pin without access
+  point (DRT-1231); the retry, which then removed the wires of every net of
+  the partition, now removes those of its pins within 2 um, and the router
+  held at about 460 markers either way (r13's first round: 309 after two
+  passes, none after 34).
 - `make signoff` runs each level's sign-off with the release bars, so one run
   a level serves both, and adds the steps `view-hold`, `view-hold-eco` and
   `subsystem-goals` (signoff/subsystem_goals.toml: at most half of release
@@ -257,6 +269,12 @@ has landed:
   that sets each figure.
 - The partition's ECO stage, run again at 8 threads on r10's routed
   database, wrote the same database, parasitics, GDS and views byte for byte.
+  With the ECO route's new retry for partition and macro pins (commit
+  fbecf4f) it wrote the same database again (13.6 minutes, beside the
+  top's round).
+- The top's route stage and ECO rounds run on 12 threads
+  (`STAGE_THREADS_route`, `STAGE_THREADS_eco` in flow/quinag_encap.mk,
+  hashed into their stamps); the rest of the build on 8.
 
 Stage times measured so far, at 8 threads a stage, against release 1.0:
 
@@ -265,8 +283,8 @@ Stage times measured so far, at 8 threads a stage, against release 1.0:
 | Partition, synthesis to placement | 12 min | not run again (r10 starts from r9's placement) | release 1.0 |
 | Partition, tree stage to views | 68 min | 73 min (tree 4, global route 2, route 48, ECO 14, final and views 5), beside other runs | encap_pipe-r10 |
 | ECO partition | 38 min | 30 min (routes 13, ECO 13, final and views 4) | encap_pipe_eco-r2 |
-| Top, floorplan to global route | 30 min | 28 min (placement 10, tree 7, global route 6) | quinag_encap-r13 |
-| Top, route stage | 85 min | 71 min | quinag_encap-r13 |
+| Top, floorplan to global route | 30 min | 28 min (placement 10, tree 7, global route 6); r14: tree and global route 10.5, global route with its setup repair 5.5 | quinag_encap-r13, r14 |
+| Top, route stage | 85 min | 71 min; 54 min on 12 threads | quinag_encap-r13, r14 |
 | Top, ECO rounds | 331 min (7 rounds) | 134 min: round 1 98 (317 nets, 34 router passes), round 2 36 (296 nets, 6 passes) | quinag_encap-r13 |
 | ECO top and its sign-off | 57 and 63 min | not run on the new layouts | release 1.0 |
 
@@ -274,13 +292,19 @@ On these figures the chain from an empty folder (partition 85 minutes, top
 to global route 28, route 71, two ECO rounds 134, final and views 10, ECO
 top 57, ECO top sign-off 30 to 63) is 6.9 to 7.5 hours at 8 threads, over
 the 6.5-hour goal; the first ECO round's router passes are the stage that
-must shrink. Each ECO round's route runs the router's first passes on
+must shrink. On 12 threads the router's first pass took 11.5 minutes
+against 13.8 on 8 (run r14): the route stage gained a sixth, and with ECO
+rounds like r13's the chain would be about 6.5 to 7 hours, still not shown
+under the goal. Each ECO round's route runs the router's first passes on
 the whole top (17 and 15 minutes at 8 threads in release 1.0's fourth round,
 for 12 nets), so a round costs 35 minutes or more whatever it changes.
 
 Open for release 1.1:
 
-- No top has been signed off with the new flow. Run r13's top misses setup
+- No top has been signed off with the new flow. Run r14's first ECO round
+  has not routed to a clean layout (about 460 router markers after 21
+  passes of its second try, commit fbecf4f), so its setup and clock
+  group fixes are shown on estimates and extracted route wires only. Run r13's top misses setup
   at SS by 20.4 ps on the path from `queue_row[11]` in the west region to
   `pipe2_wr_data[11]` and `pipe3_wr_data[11]` (about 785 ps of data delay,
   launch clock 137 ps after capture); its second ECO round's slew buffer
@@ -300,6 +324,8 @@ Open for release 1.1:
   1.15 ps better (1.28 ps for the ECO). Three forms of the views were tried
   (constant shift, derates once with no output capacitance, anchored tables);
   what remains is the one-load table against the wires around each port.
+  It stands in signoff/pending as the project's row `project:view-hold`,
+  with these figures.
 - No build from an empty folder has run, so the 6.5-hour build is not shown.
 
 ## Tools
