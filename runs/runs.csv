@@ -55,4 +55,4 @@ encap_pipe_eco-r2,encap_pipe,ECO signoff,83.5,0.0,10.3,0,0,3722.1,0123175 on r10
 quinag_encap-r13,quinag_encap,signoff (SIGNOFF FAIL: slack, electrical; power, ir, levels not run),-20.4,-30.9,8.9,0,0,2804.1,14414cd (r12's flow on encap_pipe-r10 with anchored views); setup missed on queue_row[11] to pipe2_wr_data[11],1731
 quinag_encap-r14,quinag_encap,global_route,2.5,0.0,-15.4,,,,e45845e (setup repaired at global route; -122.0 ps before the repair),
 quinag_encap-r14,quinag_encap,route (extracted),14.6,0.0,-36.8,,28,,e45845e (route on 12 threads; hold -54.9 ps at SS),
-quinag_encap-r14,quinag_encap,eco round 1 (stopped),,,,,459,,fbecf4f (router held at about 460 markers; no database written),
+quinag_encap-r14,quinag_encap,eco round 1 (stopped),,,,,459,,fbecf4f (router held at 459 markers for 15 of 31 passes of its second try; stopped; no database written),

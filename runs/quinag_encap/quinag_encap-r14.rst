@@ -66,11 +66,14 @@ The round was started again at 06:50 with the retry of commit fbecf4f. It
 stopped on the same pin after 1,643 markers in its first pass, removed the
 wires of the 11 nets of ``u_pipe3``'s pins within 2 um (``pipe3_wr_data[243]``
 to ``[253]``), and routed again: 2,094, 728, 655, 514, 490 markers in its
-first five passes, then 459 to 474 for 15 more. r13's first round had 309
-markers after two passes and none after 34. So the hold at about 460
-markers does not come from the removed partition nets, and what holds them
-is not yet read: the router writes its marker report only at the end of its
-64 passes.
+first five passes, then 459 to 489 for 26 more, 459 in the last 15 (08:21,
+2.5 minutes a pass by then). r13's first round had 309 markers after two
+passes and none after 34. So the hold at about 460 markers does not come
+from the removed partition nets. The router writes its marker report only
+at the end of its 64 passes, which would have come after this session, so
+the round was stopped, and the round was run again up to its router's
+third pass with the 11 nets removed ahead of it, to read where the markers
+lie (below).
 
 What is still open on this run: no ECO round has finished, so the run has no
 final stage, no sign-off, no clock-group check on routed wires and no ECO

@@ -302,8 +302,8 @@ for 12 nets), so a round costs 35 minutes or more whatever it changes.
 Open for release 1.1:
 
 - No top has been signed off with the new flow. Run r14's first ECO round
-  has not routed to a clean layout (about 460 router markers after 21
-  passes of its second try, commit fbecf4f), so its setup and clock
+  has not routed to a clean layout (459 router markers for the last 15 of
+  31 passes of its second try, commit fbecf4f; stopped), so its setup and clock
   group fixes are shown on estimates and extracted route wires only. Run r13's top misses setup
   at SS by 20.4 ps on the path from `queue_row[11]` in the west region to
   `pipe2_wr_data[11]` and `pipe3_wr_data[11]` (about 785 ps of data delay,
