@@ -149,7 +149,7 @@ each fix. Every testbench run named there passes on the RTL.
      - The router of an ECO round stopped on a partition pin without access point (DRT-1231, ``u_pipe3/wr_data[248]``, run quinag_encap-r14), on a net that the round had not changed. The retry, written for a cell, removed the wires of every net of the partition (888) and the router then held at 464 to 477 markers for 13 passes. A buffer split halfway to a partition input also stood over the partition's pin row.
      - medium
      - A stop on a partition or macro pin removes only the nets of that block's pins within 2 um a try; new cells of an ECO round keep 3 um from every partition and macro.
-     - the stopped first round of run quinag_encap-r14: the retry removed 11 nets where it had removed 888, and the partition's ECO stage on run encap_pipe-r10 wrote the same database byte for byte with the new retry. Open: the router of that round still held at about 460 markers (r13's round: none after 34 passes), from a cause not yet read
+     - the stopped first round of run quinag_encap-r14: the retry removed 11 nets where it had removed 888, and the partition's ECO stage on run encap_pipe-r10 wrote the same database byte for byte with the new retry. Open: the router of that round still held at about 459 markers after the retry; with the 11 nets removed before the route instead, a probe read 1,648, 282, 209 and 68 markers in 4 passes (r13: 2,064, 309, 268, 110), so the retry's second route on the stopped try's database holds the markers, and the retry is still to be changed
 
 The first review also checked cases that hold as specified: record wrap
 (granule 1022 with four granules and granule 1023 with one), slot writes

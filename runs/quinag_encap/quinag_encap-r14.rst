@@ -79,3 +79,13 @@ What is still open on this run: no ECO round has finished, so the run has no
 final stage, no sign-off, no clock-group check on routed wires and no ECO
 top. Its fixes are shown only on the estimates and the route stage's
 extracted wires above.
+
+Probe (08:44 to 09:09, not a flow stage): the first round's script up to
+its route, with the wires of the same 11 nets removed before the router's
+first pass instead of after a stop, and the router cut to 4 passes. The
+router did not stop on the pin, and read 1,648, 282, 209 and 68 markers
+(r13's first round: 2,064, 309, 268 and 110). So the hold at about 460
+markers comes from the retry, which routes again on the database that the
+stopped try left, and not from the round's cells. The next flow change is
+a retry that starts again from the round's database as it was before the
+route. The probe wrote no database that the flow reads.

@@ -303,7 +303,10 @@ Open for release 1.1:
 
 - No top has been signed off with the new flow. Run r14's first ECO round
   has not routed to a clean layout (459 router markers for the last 15 of
-  31 passes of its second try, commit fbecf4f; stopped), so its setup and clock
+  31 passes of its second try, commit fbecf4f; stopped). With the same 11
+  nets removed before the route, a probe read 1,648, 282, 209 and 68
+  markers in 4 passes, as r13 did: the retry, which routes again on the
+  database that the stopped try left, holds the markers, so its setup and clock
   group fixes are shown on estimates and extracted route wires only. Run r13's top misses setup
   at SS by 20.4 ps on the path from `queue_row[11]` in the west region to
   `pipe2_wr_data[11]` and `pipe3_wr_data[11]` (about 785 ps of data delay,
