@@ -80,9 +80,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
+# A session that exits with status 3 asks to be run again: the ECO route
+# (flow/eco_route.tcl) does so when the router stops on a pin without access
+# point, after it has listed in ROUTE_CLEAR the nets that the next session
+# removes ahead of its route. Four sessions at most; the second and later
+# logs are named <stage>_try<n>.log.
 define openroad
 	@mkdir -p $(LOGS) $(OUT_DIR)/reports
-	set -o pipefail; $(3) $(OPENROAD) -no_init -no_splash -exit $(1) 2>&1 | tee $(LOGS)/$(2).log
+	@rm -f $(OUT_DIR)/reports/$(2).route_clear $(LOGS)/$(2)_try*.log
+	set -o pipefail; for try in 1 2 3 4; do \
+	  log=$(LOGS)/$(2)$$( [ $$try = 1 ] || echo _try$$try ).log; \
+	  $(3) ROUTE_CLEAR=$(OUT_DIR)/reports/$(2).route_clear $(OPENROAD) -no_init -no_splash -exit $(1) 2>&1 | tee $$log; \
+	  status=$$?; [ $$status = 3 ] || exit $$status; \
+	done; echo "$(2): four sessions asked to be run again"; exit 1
 endef
 
 SHELL := /bin/bash
