@@ -119,7 +119,7 @@ each fix. Every testbench run named there passes on the RTL.
      - The top's clock was set in seven ECO rounds on the extracted wires, 331 minutes of an 11-hour release build, because the tree stage left wide leaves, late leaf buffers and pads sized on placement estimates.
      - medium
      - The tree stage splits wide leaves and feeds late leaf buffers, the pads are mostly delay cells and are set again on the global-route estimate, and the ECO stage has two rounds.
-     - run quinag_encap-r12: tree stage 1,406 hold buffers and 182 pad cells, groups within 10.5 ps at SS and 17.3 ps at FF on the global-route estimate. Open: its first ECO round, the first to read the partition's early views, added 1,231 hold buffers on the routed top and left 1,760 router markers, and the run was stopped
+     - run quinag_encap-r12: tree stage 1,406 hold buffers and 182 pad cells, groups within 10.5 ps at SS and 17.3 ps at FF on the global-route estimate. Open: its first ECO round, the first to read the partition's early views, added 1,231 hold buffers on the routed top and left 1,760 router markers, and the run was stopped. Run quinag_encap-r14 closes in two ECO rounds (one balance of the pads on the extracted wires, one repair), 130 minutes on 12 threads against release 1.0's seven rounds and 331 minutes, with SIGNOFF PASS and all groups within 13.9 ps
    * - E5
      - The committed worst-path excerpts took the first path of the report. Run r11's setup excerpt showed the ``axi_clk`` path at +362.7 ps where the run's worst was +9.1 ps.
      - low
@@ -139,17 +139,17 @@ each fix. Every testbench run named there passes on the RTL.
      - The top missed setup by 20.4 ps at SS on the write broadcast (``queue_row[11]`` to ``pipe2_wr_data[11]``, run quinag_encap-r13). Its global-route stage repaired no setup, so the broadcast reached the route at -18.7 ps, and the ECO rounds time the nets that they change on estimates: the path read +3.5 ps after round 1's repair and -11.5 ps once routed, +1.88 ps after round 2's and -20.4 ps once routed.
      - high
      - The global-route stage repairs setup, as the partition's does, and the ECO rounds repair setup to 25 ps, the move measured on r13 (15.0 and 22.3 ps). The sign-off margins do not move.
-     - run quinag_encap-r14: global route -122.0 ps before the repair and +2.5 ps after it (16 cells resized, 6 inserted); extracted route +14.6 ps at SS (r13: -18.7 ps). Open: no r14 round has finished, so the sign-off figure is not known
+     - run quinag_encap-r14: global route -122.0 ps before the repair and +2.5 ps after it (16 cells resized, 6 inserted); extracted route +14.6 ps at SS (r13: -18.7 ps); sign-off after two ECO rounds +36.3 ps at SS (r13: -20.4 ps), SIGNOFF PASS
    * - E9
      - ``west_plain`` ended 21.8 ps before the sites at SS (limit 20 ps; run quinag_encap-r13). Its tap hung on one unrepeated wire of 50 to 60 ps from the end of the return line; a wire's delay is alike at SS and FF while the sites' is mostly cells, so the group lay 41 ps earlier at SS than at FF, and whole pads (18.1 and 10.0 ps) left at best 17.6 ps at one corner.
      - medium
      - A tap more than one trunk stage (62 um) from its feed gets a line of trunk buffers of its own (specification, section Clock trees).
-     - run quinag_encap-r14, extracted route: without pads the group's spread is 67.5 ps (r13: 81.8 ps), and the first ECO round's balance expects 11.1 ps at worst (r13: 17.6 ps). Open: the global-route estimate read the west groups 58 ps later at SS against the sites than the routed wires, so the pads set there are set again in the ECO stage; no r14 round has finished
+     - run quinag_encap-r14, extracted route: without pads the group's spread is 67.5 ps (r13: 81.8 ps), and the first ECO round's balance expects 11.1 ps at worst (r13: 17.6 ps). Open: the global-route estimate read the west groups 58 ps later at SS against the sites than the routed wires, so the pads set there are set again in the ECO stage. Routed and signed off, ``make clock-groups`` reads ``west_plain`` -3.2 ps at SS and +9.6 ps at FF (r13: 21.8 ps early at SS)
    * - E10
-     - The router of an ECO round stopped on a partition pin without access point (DRT-1231, ``u_pipe3/wr_data[248]``, run quinag_encap-r14), on a net that the round had not changed. The retry, written for a cell, removed the wires of every net of the partition (888) and the router then held at 464 to 477 markers for 13 passes. A buffer split halfway to a partition input also stood over the partition's pin row.
+     - The router of an ECO round stopped on a partition pin without access point (DRT-1231, ``u_pipe3/wr_data[248]``, run quinag_encap-r14), on a net that the round had not changed. The retry, written for a cell, removed the wires of every net of the partition (888) and the router then held at 464 to 477 markers for 13 passes. A buffer split halfway to a partition input also stood over the partition's pin row. With 11 nets removed, the retry still held at 459 markers for 15 passes: the router keeps its own copy of the design from one call to the next in a session, so the second route started from the stopped try's half-routed state.
      - medium
-     - A stop on a partition or macro pin removes only the nets of that block's pins within 2 um a try; new cells of an ECO round keep 3 um from every partition and macro.
-     - the stopped first round of run quinag_encap-r14: the retry removed 11 nets where it had removed 888, and the partition's ECO stage on run encap_pipe-r10 wrote the same database byte for byte with the new retry. Open: the router of that round still held at about 459 markers after the retry; with the 11 nets removed before the route instead, a probe read 1,648, 282, 209 and 68 markers in 4 passes (r13: 2,064, 309, 268, 110), so the retry's second route on the stopped try's database holds the markers, and the retry is still to be changed
+     - A stop on a partition or macro pin lists the nets of that block's pins within 2 um a try, and the route starts again in a new session, which removes their wires ahead of its first route (flow/eco_route.tcl; the stage rule runs the session again on exit status 3). A cell's stop keeps the in-session retry. New cells of an ECO round keep 3 um from every partition and macro.
+     - run quinag_encap-r14, first ECO round: the first session stopped on ``u_pipe3/wr_data[248]`` after 17 minutes and listed 11 nets; the second routed clean, 0 markers after 35 passes (1,600, 271, 207 and 67 after the first four; 72 minutes of route), and run r14 was signed off. The partition's ECO stage, whose router stops on a cell pin, wrote run encap_pipe-r10's database byte for byte with the new script, and the ECO partition's (run encap_pipe_eco-r2) as well
 
 The first review also checked cases that hold as specified: record wrap
 (granule 1022 with four granules and granule 1023 with one), slot writes

@@ -84,10 +84,13 @@ insertion delay of the partition's registers beside each view
 229.9 ps at SS and 140.5 ps at FF). The top balances its register groups against the pin
 arrival plus that mean. In release 1.0 it used the latest register, so its
 header registers sat 16 to 25 ps after the sites' register mean at FF. The
-release 1.0 top's tree delivers
-``core_clk`` to the four partition pins at 416.4 to 426.8 ps at SS and 261.6
-to 272.6 ps at FF (run quinag_encap-r11, fifth ECO round; not measured again
-after the sixth and seventh). The top's register groups lie within 20 ps of
+top of run quinag_encap-r14 (commit bb23ca5, final stage, extracted wires;
+``make clock-groups``, which prints them) delivers ``core_clk`` to the four
+partition pins at 456.3, 459.2, 463.8 and 465.8 ps at SS and 288.8, 292.9,
+287.5 and 288.4 ps at FF (``u_pipe0`` to ``u_pipe3``). The release 1.0 top's
+tree delivered it at 416.4 to 426.8 ps at SS and 261.6 to 272.6 ps at FF (run
+quinag_encap-r11, fifth ECO round; not measured again after the sixth and
+seventh). The top's register groups lie within 20 ps of
 the sites' registers at SS and FF (specification, section Clock trees;
 ``make clock-groups``). A chip
 that uses the top's views sees the top's own insertion delay in
@@ -230,7 +233,9 @@ slack of every path that starts at a partition output (func mode, SS and FF,
 all four sites, 2,392 paths a case). It fails where a view reads more than
 0.05 ps better or more than 2 ps worse than flat. Each row below is one
 ``make view-hold`` (or its ECO form) on the release 1.0 top and ECO top
-(run quinag_encap-r11 and its ECO), with the partition named:
+(run quinag_encap-r11 and its ECO), with the partition named, and the last
+four on run quinag_encap-r14 and its ECO top quinag_encap_eco-r5 (commit
+bb23ca5):
 
 .. list-table::
    :header-rows: 1
@@ -290,11 +295,32 @@ all four sites, 2,392 paths a case). It fails where a view reads more than
      - 2.5 ps (``scan_out[4]``)
      - 560
      - 1
+   * - r10, anchored views, in top r14, FF
+     - none (-0.14 ps)
+     - 5.26 ps (``scan_out[9]``, ``u_pipe2``)
+     - 0
+     - 9: 8 ``scan_out`` and ``hdr0_tag[1]`` (2.44 ps)
+   * - r10, anchored views, in top r14, SS
+     - 1.25 ps (``hdr2_data[247]``)
+     - 2.10 ps (``scan_out[9]``)
+     - 386
+     - 1
+   * - ECO of r10, anchored views, in ECO top r5, FF
+     - none (-0.09 ps)
+     - 5.26 ps (``scan_out[9]``)
+     - 0
+     - 9, as in the baseline
+   * - ECO of r10, anchored views, in ECO top r5, SS
+     - 1.38 ps (``hdr2_mask[32]``)
+     - 2.10 ps (``scan_out[9]``)
+     - 898
+     - 1
 
 The r8 views of commit 8264395 were written in a session whose tables came
 out near the underated delays, so their faults did not show on that layout;
 the same script gave r10's tables 15 ps later. The anchored views read the
-median output 0.77 ps worse than flat at FF and 0.19 ps worse at SS. What is
+median output 0.77 ps worse than flat at FF and 0.19 ps worse at SS in the
+release 1.0 top, and 0.71 and 0.21 ps worse in top r14. What is
 left is a spread of the one-load table against the wires around each port:
 at SS the top's net behind a header output shields part of its capacitance,
 which the table counts whole (``hdr_data[212]``: the view's arrival at the
@@ -352,7 +378,7 @@ empty.
    * - Hold through the partition views
      - The release 1.0 views (one late clock-to-output table an output) read hold on partition outputs up to 15.4 ps (baseline) and 138.7 ps (ECO) better than flat timing at FF. The views stage now writes early and late groups; on the release 1.0 layouts they read no output better than flat but 0.79 ps at SS for the ECO partition, and 18 to 31 paths a case, from outputs with a long inner wire, more than 2 ps worse (up to 6.7 ps). ``make view-hold`` fails on both; see Hold through the partition's timing views.
    * - Release 1.1
-     - Not made. The partition of run encap_pipe-r9 is signed off; the top with the clock built in its stages is in work (run quinag_encap-r12).
+     - Not made. The partition of run encap_pipe-r10, its ECO (run encap_pipe_eco-r2) and the top of run quinag_encap-r14 are signed off (SIGNOFF PASS, incremental runs); no build from an empty folder has made them yet.
 
 The IR drop of the top is 1.23% at 117.46 mW against its 1.5% share, and the
 partition's 0.40% at 24.9 mW against its 1.0% share (runs quinag_encap-r11

@@ -56,3 +56,7 @@ quinag_encap-r13,quinag_encap,signoff (SIGNOFF FAIL: slack, electrical; power, i
 quinag_encap-r14,quinag_encap,global_route,2.5,0.0,-15.4,,,,e45845e (setup repaired at global route; -122.0 ps before the repair),
 quinag_encap-r14,quinag_encap,route (extracted),14.6,0.0,-36.8,,28,,e45845e (route on 12 threads; hold -54.9 ps at SS),
 quinag_encap-r14,quinag_encap,eco round 1 (stopped),,,,,459,,fbecf4f (router held at 459 markers for 15 of 31 passes of its second try; stopped; no database written),
+quinag_encap-r14,quinag_encap,eco round 1 (new session after a stop on a partition pin),36.3,0.0,1.6,,0,,bb23ca5 (first session stopped on u_pipe3/wr_data[248] and listed 11 nets; second routed clean after 35 passes; 232 cells; figures on its extracted wires),
+quinag_encap-r14,quinag_encap,final (eco round 2),36.3,0.0,9.2,0,0,2802.3,bb23ca5 (263 hold and 2 slew buffers; router 0 markers after 7 passes; flat timing clock-groups floorplan-checks scan-shift fourstate PASS; view-hold FAIL as pending),1721
+quinag_encap-r14,quinag_encap,signoff (make signoff-top with --record),36.3,0.0,9.2,0,0,2802.3,bb23ca5 (SIGNOFF PASS 29; power 116.58 mW; IR drop 1.14%),1721
+quinag_encap_eco-r5,quinag_encap,eco_hold on quinag_encap-r14 with encap_pipe_eco-r2 and its signoff,36.2,0.0,10.1,0,0,2807.6,bb23ca5 (51 hold buffers; router 0 markers; flat timing PASS +10.3 ps func FF; SIGNOFF PASS 29 with --record; subsystem goals PASS),1772

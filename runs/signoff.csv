@@ -42,35 +42,35 @@ quinag_encap,bench_latency_min_cycles,7
 quinag_encap,bench_records_per_cycle,1
 quinag_encap,bench_workload_end_ns,6747
 quinag_encap,bench_workload_start_ns,4347
-quinag_encap,cell_area_um2,2986.76
+quinag_encap,cell_area_um2,2802.35
 quinag_encap,core_area_um2,152261
 quinag_encap,die_area_um2,154086
 quinag_encap,excepted_endpoints,48
 quinag_encap,exceptions,4
-quinag_encap,hold_slack_ns,0.009818
+quinag_encap,hold_slack_ns,0.009189
 quinag_encap,latency_spread_cycles,0
 quinag_encap,period_ns,1
-quinag_encap,power_mw,117.464
-quinag_encap,setup_slack_ns,0.00905
+quinag_encap,power_mw,116.579
+quinag_encap,setup_slack_ns,0.036329
 quinag_encap,synth_cells,11275
-quinag_encap,timed_endpoints,25362
-quinag_encap,wire_length_um,498508
+quinag_encap,timed_endpoints,25360
+quinag_encap,wire_length_um,487425
 quinag_encap_eco,bench_cycles,6773
 quinag_encap_eco,bench_latency_max_cycles,7
 quinag_encap_eco,bench_latency_min_cycles,7
 quinag_encap_eco,bench_records_per_cycle,1
 quinag_encap_eco,bench_workload_end_ns,6747
 quinag_encap_eco,bench_workload_start_ns,4347
-quinag_encap_eco,cell_area_um2,3006.29
+quinag_encap_eco,cell_area_um2,2807.55
 quinag_encap_eco,core_area_um2,152261
 quinag_encap_eco,die_area_um2,154086
 quinag_encap_eco,excepted_endpoints,48
 quinag_encap_eco,exceptions,4
-quinag_encap_eco,hold_slack_ns,0.009818
+quinag_encap_eco,hold_slack_ns,0.010053
 quinag_encap_eco,latency_spread_cycles,0
 quinag_encap_eco,period_ns,1
-quinag_encap_eco,power_mw,117.689
-quinag_encap_eco,setup_slack_ns,0.009174
+quinag_encap_eco,power_mw,116.791
+quinag_encap_eco,setup_slack_ns,0.036245
 quinag_encap_eco,synth_cells,11275
-quinag_encap_eco,timed_endpoints,25362
-quinag_encap_eco,wire_length_um,498697
+quinag_encap_eco,timed_endpoints,25360
+quinag_encap_eco,wire_length_um,487443

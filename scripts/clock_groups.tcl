@@ -96,6 +96,10 @@ foreach corner {slow fast} {
   set target [expr {$total / [llength $site_names]}]
   puts $report [format "%-4s %-26s %6s %9s %9s" corner group regs mean_ps skew_ps]
   puts $report [format "%-4s %-26s %6d %9.1f %9.1f" $corner sites [llength $site_names] $target 0.0]
+  # the clock at each partition pin, for the integration notes
+  foreach name $site_names {
+    puts $report [format "%-4s %-26s %6s %9.1f %9s" $corner "pin $name/core_clk" - [arrival $name/core_clk $corner] -]
+  }
   foreach group [lsort [dict keys $groups]] {
     set pins [dict get $groups $group]
     set sum 0.0

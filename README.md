@@ -46,15 +46,16 @@ The partition's figures come from run encap_pipe-r10 (commit 71338f5,
 extracted wires only and with delay cells; the fill-byte ECO's from run
 encap_pipe_eco-r2, the ECO on r10's layout (views of commit 0123175,
 `make eco-signoff` with `--record`). The top's routed figures come
-from run quinag_encap-r11 (layout of commit 271f478, ECO rounds 1 to 7,
-`signoff run signoff/quinag_encap.toml --record`, build/signoff/quinag_encap-r11h):
-the route stage of run r10, with the ECO stage's clock balance on the
-extracted wires and a last hold repair against flat timing, in seven rounds
-(runs/quinag_encap/quinag_encap-r11.rst). The ECO top's come from run
-quinag_encap_eco-r3 (layout, commit 463f263, `make eco-top`) and its
-sign-off quinag_encap_eco-r4 (commit 5f6f53c, `make eco-top-signoff` with
-`--record`). These are incremental runs; the release build from an empty
-folder recorded the same figures (section Release 1.0).
+from run quinag_encap-r14 (layout of commit bb23ca5, two ECO rounds,
+`make signoff-top` with `--record`, record
+runs/quinag_encap/quinag_encap-r14.rst): the clock built in the tree and
+global-route stages, with one balance of the pads on the extracted wires and
+one repair, on r10's partition views. The ECO top's come from run
+quinag_encap_eco-r5 (`make eco-top` on r14 with the ECO partition of run
+encap_pipe_eco-r2, and `make eco-top-signoff` with `--record`, commit
+bb23ca5). Figures in parentheses are release 1.0's (top run
+quinag_encap-r11, ECO top quinag_encap_eco-r3 and -r4; section Release 1.0).
+These are incremental runs; no build from an empty folder has made them yet.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -68,44 +69,47 @@ folder recorded the same figures (section Release 1.0).
 | Partition port register skew | within 50 ps | 31.1 ps | encap_pipe-r10 |
 | ECO cell area | at most 1.03 times the baseline | 1.0149 (3,722.14 against 3,667.35 um2; release 1.0: 1.0142) | encap_pipe_eco-r2 |
 | ECO timing | slack 0 or more | setup +83.5 ps at SS, `core_rst_n` to `lookup_valid`; hold +10.3 ps at FF, `u_input.write_select[0]` to `u_profile0.we` (release 1.0: +140.1 ps, +11.2 ps) | encap_pipe_eco-r2 |
-| SRAM clock advance | 70 to 120 ps at SS, 35 ps or more at FF | partition 81.6 to 96.2 ps at SS, 41.5 to 58.5 ps at FF; top 86.8 to 96.1 ps at SS, 81.9 to 90.2 ps at FF (r10: 8.7 to 56.7 ps at SS) | encap_pipe-r8, quinag_encap-r11 |
+| SRAM clock advance | 70 to 120 ps at SS, 35 ps or more at FF | partition 81.6 to 96.2 ps at SS, 41.5 to 58.5 ps at FF; top 83.8 to 97.8 ps at SS, 92.3 to 98.5 ps at FF (r11: 86.8 to 96.1 and 81.9 to 90.2 ps) | encap_pipe-r8, quinag_encap-r14 |
 | SRAM power | 3 mW each | 3 mW each with `macro_mw` at both levels | encap_pipe-r8, quinag_encap-r11 |
 | SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r8, quinag_encap-r11 |
 | Scan chains | at most 1,000 flops, one clock each | partition 547, 547, 547, 546; top 573 (x6), 568, 107 (`axi_clk`) | encap_pipe-r8, quinag_encap-r6 |
 | Top outline | about 2.2 wide per 1 high, at most 155,600 um2 | 582.336 x 264.600 um (2.20), 154,086.1 um2 | quinag_encap-r11 |
 | Channels between sites | at most 12 um | 11.66 um | quinag_encap-r6 |
 | Monitor keep-out | no cells, no M1 to M7 wires | no cells, blockages on M1 to M7 | quinag_encap-r6 |
-| Top register groups against the sites | within 20 ps at SS and FF | all 38 within 13.0 ps at SS and 17.3 ps at FF (r10: 17 of 38 groups outside, up to -57.5 ps) | quinag_encap-r11, `make clock-groups` |
-| Top port register skew | within 50 ps | 46.8 ps at SS, 31.4 ps at TT, 23.6 ps at FF (r10: 51.8 ps) | quinag_encap-r11 |
-| Top clock slew | at most 60 ps at TT | 43.8 ps (r10: 98.6 ps on 8 pins) | quinag_encap-r11 |
-| Top setup, routed, sign-off | slack 0 or more | func +9.1 ps at SS, `queue_row[207]` to `pipe2_wr_data[15]`; shift +3,836.6 ps at SS, `scan_in[22]` to `pipe3_ptr_tag[14]` | quinag_encap-r11 |
-| Top hold, routed, sign-off | slack 0 or more | +9.8 ps at FF in both modes, `s_axi_awaddr[4]` to `u_axi_port.write_address[4]` (`core_clk`: +11.5 ps, `command_data[5]` to `queue_row[5]`); +25.5 ps at SS, `pipe1_ptr_tag[2]` to `pipe1_wr_sel[0]` | quinag_encap-r11 |
-| Top hold buffers | fewer | 4,514 (r10: 3,976; r6: 8,505) | quinag_encap-r11 |
-| Top routing | M1 to M7, no violation | no router marker, DRC passes | quinag_encap-r11 |
-| Top IR drop | 1.5% of the 2.5% | 1.23% at 117.46 mW | quinag_encap-r11 |
-| Flat timing, both levels | met at all four sites | met: func at FF +4.0 ps hold, +235.1 ps setup; func at SS +9.1 ps setup, +19.6 ps hold; shift +9.8 ps hold at FF | `make flat-timing` on quinag_encap-r11 and encap_pipe-r8 |
+| Top register groups against the sites | within 20 ps at SS and FF | all 38 within 13.3 ps at SS and 13.9 ps at FF (r11: 13.0 and 17.3 ps) | quinag_encap-r14, `make clock-groups` |
+| Top port register skew | within 50 ps | 11.7 ps at SS, 12.1 ps at TT, 19.7 ps at FF (r11: 46.8, 31.4, 23.6 ps) | quinag_encap-r14 |
+| Top clock slew | at most 60 ps at TT | 31.9 ps (r11: 43.8 ps) | quinag_encap-r14 |
+| Top setup, routed, sign-off | slack 0 or more | func +36.3 ps at SS, `queue_occupied` to the enable of `u_site3.u_data_gate.u_icg` (r11: +9.1 ps); shift +3,823.1 ps at SS, `scan_in[22]` to `pipe3_ptr_tag[14]` | quinag_encap-r14 |
+| Top hold, routed, sign-off | slack 0 or more | +9.2 ps at FF in both modes, `command_data[6]` to `queue_row[38]` (`axi_clk`: +11.0 ps, `s_axi_awaddr[11]` to `u_axi_port.write_address[11]`); +24.7 ps at SS (r11: +9.8 ps at FF) | quinag_encap-r14 |
+| Top hold buffers | fewer | 1,721 hold cells (r11: 4,514) | quinag_encap-r14, `make hold-buffers` |
+| Top routing | M1 to M7, no violation | no router marker, DRC passes | quinag_encap-r14 |
+| Top IR drop | 1.5% of the 2.5% | 1.14% at 116.58 mW (r11: 1.23% at 117.46 mW) | quinag_encap-r14 |
+| Flat timing, both levels | met at all four sites | met: func at FF +5.8 ps hold (inside the partition), +187.4 ps setup; func at SS +36.3 ps setup, +24.7 ps hold; shift +11.0 ps hold at FF (r11: +4.0, +9.1, +9.8 ps) | `make flat-timing` on quinag_encap-r14 and encap_pipe-r10 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r8, quinag_encap-r11 |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch) | encap_pipe-r8, quinag_encap-r6, `make eco-function` |
-| ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +9.2 ps at SS, hold +9.8 ps at FF; flat func at FF +4.1 ps hold (-15.0 ps before its repair), func at SS +9.2 ps setup, shift +9.8 ps hold at FF | quinag_encap_eco-r3, -r4, `make flat-timing-eco` |
-| ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 268 cells added; no router marker, DRC and LVS pass; IR drop 1.23% at 117.69 mW | quinag_encap_eco-r3, -r4 |
-| Sign-off | SIGNOFF PASS at every level | partition PASS, 28 checks; ECO partition PASS, 28 checks; top PASS, 29 checks; ECO top PASS, 29 checks; `--release` PASS at all four (release 1.0) | encap_pipe-r10, encap_pipe_eco-r2, quinag_encap-r11, quinag_encap_eco-r4, release-1.0 |
+| ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +36.2 ps at SS, `queue_occupied` to the enable of `u_site3.u_data_gate.u_icg`; hold +10.1 ps at FF, `u_pipe2` to `hdr2_data[433]`; flat func at FF +10.3 ps hold (-1.6 ps before its repair), func at SS +36.2 ps setup, shift +11.0 ps hold at FF (r4: +9.2, +9.8, +4.1 ps) | quinag_encap_eco-r5, `make flat-timing-eco` |
+| ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 51 hold buffers added (r3: 268 cells); no router marker, DRC and LVS pass; IR drop 1.14% at 116.79 mW | quinag_encap_eco-r5 |
+| Subsystem hold cells and cell area (release 1.1 goals) | at most half of release 1.0's hold buffers, at most 0.97 times its cell area | baseline 4,449 hold cells (0.246 of 18,090), 17,471.75 um2 (0.951); ECO 4,516 (0.246 of 18,362), 17,696.13 um2 (0.951) | `make subsystem-goals` on encap_pipe-r10, quinag_encap-r14, encap_pipe_eco-r2, quinag_encap_eco-r5 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS, 28 checks; ECO partition PASS, 28 checks; top PASS, 29 checks; ECO top PASS, 29 checks; `--release` PASS at all four in release 1.0, not yet run on these layouts | encap_pipe-r10, encap_pipe_eco-r2, quinag_encap-r14, quinag_encap_eco-r5, release-1.0 |
 
 ## Status
 
 Release 1.0 is made, at commit 020302e, from one `make signoff` in a clean
 checkout with an empty build folder (section Release 1.0). Release 1.1 is in
-work (section Release 1.1): the partition of run encap_pipe-r10 and its
-fill-byte ECO (run encap_pipe_eco-r2) are signed off and stand in the table
-of targets; the top's figures there are still release 1.0's. Both levels pass `signoff` whole, for the baseline and for the fill-byte
-ECO: the partition in run encap_pipe-r8, the top in run quinag_encap-r11
-(seventh ECO round, layout of commit 271f478, build/signoff/quinag_encap-r11h),
-the ECO partition in run encap_pipe_eco-r1 (run again from the patched tree
-at commit 5f6f53c) and the ECO top in run quinag_encap_eco-r4 (layout of
-run quinag_encap_eco-r3, commit 463f263). The project's own checks pass on
-the baseline build: `make flat-timing` at all four sites in both modes at SS
-and FF, `make clock-groups`, `make scan-shift`, `make floorplan-checks` and
-`make fourstate`; `make flat-timing-eco` passes on the ECO build.
-signoff/pending is empty.
+work (section Release 1.1): the partition of run encap_pipe-r10, its
+fill-byte ECO (run encap_pipe_eco-r2), the top of run quinag_encap-r14 and
+its ECO top (run quinag_encap_eco-r5) are signed off in incremental runs
+(SIGNOFF PASS with `--record`) and stand in the table of targets. For
+release 1.0, both levels passed `signoff` whole, for the baseline and for
+the fill-byte ECO: the partition in run encap_pipe-r8, the top in run
+quinag_encap-r11 (seventh ECO round, layout of commit 271f478), the ECO
+partition in run encap_pipe_eco-r1 and the ECO top in run
+quinag_encap_eco-r4. The project's own checks pass on the r14 build:
+`make flat-timing` at all four sites in both modes at SS and FF,
+`make clock-groups`, `make scan-shift`, `make floorplan-checks`,
+`make fourstate`, `make flat-timing-eco` and `make subsystem-goals`;
+`make view-hold` and `make view-hold-eco` fail, and signoff/pending lists
+that as the project's row `project:view-hold`.
 
 The top's run r11 keeps the route stage of r10 and sets the clock again on
 the extracted wires in the ECO stage, in rounds (flow/quinag_encap/eco.tcl,
@@ -189,10 +193,10 @@ fourstate` pass. `make handoff` ran whole inside the build and filled
 build/handoff; each of its eight self-contained SDCs was read back with
 worst slacks equal to the project's SDC at SS, TT and FF.
 
-The figures that `--record` wrote equal the committed rows of
-runs/signoff.csv: the rows of runs encap_pipe-r8, encap_pipe_eco-r1,
-quinag_encap-r11 and quinag_encap_eco-r4 stand for the release build, and the figures
-of the table of targets are the release build's. The top's routed picture
+The figures that `--record` wrote equalled the rows of runs/signoff.csv as
+committed at 020302e, those of runs encap_pipe-r8, encap_pipe_eco-r1,
+quinag_encap-r11 and quinag_encap_eco-r4 (the file now holds release 1.1's
+runs). The top's routed picture
 from the release build is byte for byte the one at the head of this file.
 
 The build took about 11 hours of wall time on this machine at 8 threads a
@@ -207,8 +211,11 @@ new clone, link `build` to the same folder and run the same command.
 
 Release 1.1 keeps the function, outlines, pins, sites and limits of release
 1.0 and takes back hold repair at its causes, with partition views that are
-right for hold and a build that fits one session. It is not made yet. What
-has landed:
+right for hold and a build that fits one session. It is not made yet: every
+level is signed off in incremental runs (partition r10, ECO partition r2,
+top r14, ECO top r5), and the subsystem's goals are met on them, but no
+build from an empty folder has made them, and the release bars have not
+been run on them. What has landed:
 
 - The partition repairs hold once, on the extracted wires (run
   encap_pipe-r9, SIGNOFF PASS, record runs/encap_pipe/encap_pipe-r9.rst):
@@ -253,10 +260,30 @@ has landed:
   partitions. Its extracted route reads setup +14.6 ps at SS (r13: -18.7 ps),
   and its first ECO round's balance expects every group within 13.8 ps (r13:
   17.6 ps). That round's router stopped on a partition pin without access
-  point (DRT-1231); the retry, which then removed the wires of every net of
-  the partition, now removes those of its pins within 2 um, and the router
-  held at about 460 markers either way (r13's first round: 309 after two
-  passes, none after 34).
+  point (DRT-1231). A route run again in the same session starts from the
+  stopped try's half-routed state and held at about 460 markers, so such a
+  stop now lists the nets of the block's pins within 2 um and the round
+  runs again in a new session, which removes their wires ahead of its first
+  route (flow/eco_route.tcl, commit bb23ca5; a cell's stop keeps the
+  in-session retry, so the partitions' ECO stages wrote the same databases
+  byte for byte). The first round then routed clean after 35 passes, the
+  second after 7 (263 hold buffers). Run r14 (record
+  runs/quinag_encap/quinag_encap-r14.rst) is signed off: SIGNOFF PASS with
+  `--record`, setup +36.3 ps at SS, hold +9.2 ps at FF, 1,721 hold cells
+  (r11: 4,514), 2,802.3 um2 (0.938 of r11's), 116.58 mW (r11: 117.46 mW),
+  IR drop 1.14%, port register skew 11.7 ps at SS (r11: 46.8 ps). Flat
+  timing, clock groups (all within 13.9 ps), scan shift, floorplan and
+  four-state checks pass.
+- The ECO top on r14 (run quinag_encap_eco-r5, `make eco-top`, 43 minutes)
+  added 51 hold buffers against flat timing (release 1.0: 268 cells) and is
+  signed off: SIGNOFF PASS with `--record`, setup +36.2 ps, hold +10.1 ps,
+  1,772 hold cells, 116.79 mW; `make flat-timing-eco` passes (+10.3 ps
+  func hold at FF).
+- `make subsystem-goals` passes on these four signed-off levels: the
+  baseline subsystem has 4,449 hold cells (0.246 of release 1.0's 18,090)
+  and 17,471.75 um2 of cells (0.951); the ECO subsystem 4,516 (0.246 of
+  18,362) and 17,696.13 um2 (0.951). Power: partition 24.75 mW (24.87),
+  top 116.58 mW (117.46).
 - `make signoff` runs each level's sign-off with the release bars, so one run
   a level serves both, and adds the steps `view-hold`, `view-hold-eco` and
   `subsystem-goals` (signoff/subsystem_goals.toml: at most half of release
@@ -285,8 +312,10 @@ Stage times measured so far, at 8 threads a stage, against release 1.0:
 | ECO partition | 38 min | 30 min (routes 13, ECO 13, final and views 4) | encap_pipe_eco-r2 |
 | Top, floorplan to global route | 30 min | 28 min (placement 10, tree 7, global route 6); r14: tree and global route 10.5, global route with its setup repair 5.5 | quinag_encap-r13, r14 |
 | Top, route stage | 85 min | 71 min; 54 min on 12 threads | quinag_encap-r13, r14 |
-| Top, ECO rounds | 331 min (7 rounds) | 134 min: round 1 98 (317 nets, 34 router passes), round 2 36 (296 nets, 6 passes) | quinag_encap-r13 |
-| ECO top and its sign-off | 57 and 63 min | not run on the new layouts | release 1.0 |
+| Top, ECO rounds | 331 min (7 rounds) | r13: 134 min (round 1 98, 34 router passes; round 2 36, 6 passes); r14 on 12 threads: 130 min (round 1 17 to its router's stop and 81 in the new session, 35 passes; round 2 32, 7 passes) | quinag_encap-r13, r14 |
+| Top, final and views | 7 min and views | 8 min (final 5, views 3) | quinag_encap-r14 |
+| Top sign-off | 63 min | 37 min on 4 cores, beside the ECO top | quinag_encap-r14 |
+| ECO top and its sign-off | 57 and 63 min | 43 min, and 37 min on 12 cores | quinag_encap_eco-r5 |
 
 On these figures the chain from an empty folder (partition 85 minutes, top
 to global route 28, route 71, two ECO rounds 134, final and views 10, ECO
@@ -301,35 +330,25 @@ for 12 nets), so a round costs 35 minutes or more whatever it changes.
 
 Open for release 1.1:
 
-- No top has been signed off with the new flow. Run r14's first ECO round
-  has not routed to a clean layout (459 router markers for the last 15 of
-  31 passes of its second try, commit fbecf4f; stopped). With the same 11
-  nets removed before the route, a probe read 1,648, 282, 209 and 68
-  markers in 4 passes, as r13 did: the retry, which routes again on the
-  database that the stopped try left, holds the markers, so its setup and clock
-  group fixes are shown on estimates and extracted route wires only. Run r13's top misses setup
-  at SS by 20.4 ps on the path from `queue_row[11]` in the west region to
-  `pipe2_wr_data[11]` and `pipe3_wr_data[11]` (about 785 ps of data delay,
-  launch clock 137 ps after capture); its second ECO round's slew buffer
-  read the path +1.88 ps on estimated wires and made it 8.9 ps worse once
-  routed. Its sign-off also fails on 2 pins over the slew limit at SS
-  (0.340 ns against 0.32 ns), and `make clock-groups` on `west_plain`,
-  21.8 ps before the sites at SS; DRC, LVS and routing pass, and flat
-  timing passes but for that setup path. On that unsigned layout the
-  subsystem's hold cells (4,459) and cell area (0.951 of release 1.0's)
-  would meet their goals; power 116.50 mW, IR drop 1.14%. The ECO top on
-  it added 37 cells (1,768 hold cells; 4,512 in the ECO subsystem), misses
-  the same setup path and was not signed off.
-- The ECO top on r13 (`make eco-top`, 47 minutes with the ECO partition's
-  views) was not signed off.
-- `make view-hold` still fails: 8 `scan_out` paths at FF read more than 2 ps
-  worse through the views (up to 4.2 ps), and at SS header outputs read up to
-  1.15 ps better (1.28 ps for the ECO). Three forms of the views were tried
-  (constant shift, derates once with no output capacitance, anchored tables);
-  what remains is the one-load table against the wires around each port.
-  It stands in signoff/pending as the project's row `project:view-hold`,
-  with these figures.
-- No build from an empty folder has run, so the 6.5-hour build is not shown.
+- No build from an empty folder has run with this flow, so release 1.1 is
+  not made, the release bars (`signoff run --release`) have not run on these
+  layouts, and `make handoff` with the early and late views is shown only
+  on the incremental build (see the record of run quinag_encap-r14).
+- The 6.5-hour build is not shown. On the stage times above, the chain from
+  an empty folder is partition 85 minutes, top to global route 34, route 54,
+  two ECO rounds 130, final and views 8, ECO top 43 and ECO top sign-off 37:
+  about 6.5 hours, with no margin. The first ECO round's router stop costs
+  17 minutes of it, and recurs in every build from the same inputs.
+- `make view-hold` still fails. On run r14's top, 9 partition outputs read
+  hold more than 2 ps worse through the views at FF (8 `scan_out`, up to
+  5.26 ps, and `hdr0_tag[1]`, 2.44 ps), and 386 header outputs read better
+  at SS, up to 1.25 ps (898 and 1.38 ps in the ECO top). Three forms of the
+  views were tried (constant shift, derates once with no output capacitance,
+  anchored tables); what remains is the one-load table against the wires
+  around each port. It stands in signoff/pending as the project's row
+  `project:view-hold`, with these figures.
+- Run r13's top (unsigned) missed setup by 20.4 ps and the `west_plain`
+  group by 1.8 ps at SS; r14 closes both (+36.3 ps, `west_plain` -3.2 ps).
 
 ## Tools
 
