@@ -205,3 +205,23 @@ report: setup +36.2 ps at SS, hold +10.1 ps at FF. ``make flat-timing-eco``:
 PASS, func at FF hold +10.3 ps, func at SS setup +36.2 ps, shift hold +11.0
 ps at FF. ``make view-hold-eco``: FAIL as in the baseline (5.26 ps worse at
 FF on ``scan_out[9]``; 898 paths better at SS, up to 1.38 ps).
+
+Hand-off
+--------
+
+``make -j4 handoff`` on runs encap_pipe-r10, encap_pipe_eco-r2,
+quinag_encap-r14 and quinag_encap_eco-r5 (commit d36c8b8, about 8 minutes):
+every view copied to build/handoff, and each of the eight self-contained
+SDCs (two levels, two modes, baseline and ECO) read back with worst setup
+and hold slacks equal to the project's SDC at SS, TT and FF. The top's func
+SDC reads +36.329 ps setup at SS and +9.189 ps hold at FF.
+
+Release bars
+------------
+
+``make -j2 release`` at commit 373b4ea on the same four levels (partition
+and top 13:21 to 14:07, ECO partition and ECO top 13:46 to 14:36), each
+``signoff run --release`` on 4 cores: SIGNOFF PASS at all four (partition 29
+passed, ECO partition 29, top 30, ECO top 30). signoff/pending held the
+project's row ``project:view-hold``, which ``--release`` took, since a row
+with a key of the project's own names no check of ``signoff``.

@@ -90,7 +90,7 @@ These are incremental runs; no build from an empty folder has made them yet.
 | ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +36.2 ps at SS, `queue_occupied` to the enable of `u_site3.u_data_gate.u_icg`; hold +10.1 ps at FF, `u_pipe2` to `hdr2_data[433]`; flat func at FF +10.3 ps hold (-1.6 ps before its repair), func at SS +36.2 ps setup, shift +11.0 ps hold at FF (r4: +9.2, +9.8, +4.1 ps) | quinag_encap_eco-r5, `make flat-timing-eco` |
 | ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 51 hold buffers added (r3: 268 cells); no router marker, DRC and LVS pass; IR drop 1.14% at 116.79 mW | quinag_encap_eco-r5 |
 | Subsystem hold cells and cell area (release 1.1 goals) | at most half of release 1.0's hold buffers, at most 0.97 times its cell area | baseline 4,449 hold cells (0.246 of 18,090), 17,471.75 um2 (0.951); ECO 4,516 (0.246 of 18,362), 17,696.13 um2 (0.951) | `make subsystem-goals` on encap_pipe-r10, quinag_encap-r14, encap_pipe_eco-r2, quinag_encap_eco-r5 |
-| Sign-off | SIGNOFF PASS at every level | partition PASS, 28 checks; ECO partition PASS, 28 checks; top PASS, 29 checks; ECO top PASS, 29 checks; `--release` PASS at all four in release 1.0, not yet run on these layouts | encap_pipe-r10, encap_pipe_eco-r2, quinag_encap-r14, quinag_encap_eco-r5, release-1.0 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS, 28 checks; ECO partition PASS, 28 checks; top PASS, 29 checks; ECO top PASS, 29 checks; `--release` PASS at all four on these layouts (29, 29, 30, 30 passed) and in release 1.0 | encap_pipe-r10, encap_pipe_eco-r2, quinag_encap-r14, quinag_encap_eco-r5, release-1.0 |
 
 ## Status
 
@@ -152,7 +152,10 @@ Open:
 
 `.ci/run` passed at commit 020302e from a fresh clone with an empty HOME in
 12 min 32 s (69 tests), two make jobs of three threads each, beside the
-release build's fourth ECO round of the top.
+release build's fourth ECO round of the top. At commit 373b4ea it passed
+from a fresh clone with an empty HOME and only the system directories on
+PATH (`env -i`), where it installed pytest and docutils from the
+distribution's packages: 18 min 17 s with `CI_JOBS=1` (99 tests).
 
 ## Release 1.0
 
@@ -214,8 +217,8 @@ Release 1.1 keeps the function, outlines, pins, sites and limits of release
 right for hold and a build that fits one session. It is not made yet: every
 level is signed off in incremental runs (partition r10, ECO partition r2,
 top r14, ECO top r5), and the subsystem's goals are met on them, but no
-build from an empty folder has made them, and the release bars have not
-been run on them. What has landed:
+build from an empty folder has made them. The release bars pass on them
+(`make release`, SIGNOFF PASS at all four levels). What has landed:
 
 - The partition repairs hold once, on the extracted wires (run
   encap_pipe-r9, SIGNOFF PASS, record runs/encap_pipe/encap_pipe-r9.rst):
@@ -303,6 +306,28 @@ been run on them. What has landed:
   (`STAGE_THREADS_route`, `STAGE_THREADS_eco` in flow/quinag_encap.mk,
   hashed into their stamps); the rest of the build on 8.
 
+Release 1.0 beside the signed-off incremental runs of release 1.1 (runs
+encap_pipe-r10, encap_pipe_eco-r2, quinag_encap-r14 and quinag_encap_eco-r5,
+commit bb23ca5 for the tops; not yet a release build). Hold cells are
+counted in the layouts by `make hold-buffers`, the rest is `signoff`'s:
+
+| Level | Hold cells | Placed cells | Cell area um2 | Power mW | Setup at SS | Hold at FF | IR drop |
+|---|---|---|---|---|---|---|---|
+| Partition, 1.0 (r8) | 3,394 | 33,533 | 3,846.10 | 24.87 | +83.5 ps, `first_bank[3]` to the address of `u_profile1` | +11.7 ps, `profile_write_data[42]` to `hdr_data[174]` | 0.40% |
+| Partition, 1.1 (r10) | 682 | 30,810 | 3,667.35 | 24.75 | +70.6 ps, the same path | +5.8 ps, `profile_write_data[2]` to `hdr_data[470]` | 0.37% |
+| ECO partition, 1.0 (eco-r1) | 3,395 | 33,646 | 3,900.73 | 24.93 | +140.1 ps | +11.2 ps | 0.40% |
+| ECO partition, 1.1 (eco-r2) | 686 | 30,924 | 3,722.14 | 24.80 | +83.5 ps, `core_rst_n` to `lookup_valid` | +10.3 ps, `u_input.write_select[0]` to `u_profile0.we` | 0.37% |
+| Top, 1.0 (r11) | 4,514 | 22,200 | 2,986.76 | 117.46 | +9.1 ps, `queue_row[207]` to `pipe2_wr_data[15]` | +9.8 ps, `s_axi_awaddr[4]` to `u_axi_port.write_address[4]` | 1.23% |
+| Top, 1.1 (r14) | 1,721 | 19,130 | 2,802.35 | 116.58 | +36.3 ps, `queue_occupied` to the enable of `u_site3.u_data_gate.u_icg` | +9.2 ps, `command_data[6]` to `queue_row[38]` | 1.14% |
+| ECO top, 1.0 (eco-r4) | 4,782 | 22,468 | 3,006.29 | 117.69 | +9.2 ps | +9.8 ps | 1.23% |
+| ECO top, 1.1 (eco-r5) | 1,772 | 19,181 | 2,807.55 | 116.79 | +36.2 ps, the same path as the top's | +10.1 ps, `u_pipe2` to `hdr2_data[433]` | 1.14% |
+
+The subsystem (four partitions and the top) holds 4,449 hold cells against
+18,090 and 17,471.75 um2 against 18,371.20 (0.951) for the baseline, and
+4,516 against 18,362 and 17,696.13 um2 against 18,609.10 (0.951) for the
+ECO. Release 1.0's build took about 11 hours; release 1.1's build time is
+not measured yet (estimate below).
+
 Stage times measured so far, at 8 threads a stage, against release 1.0:
 
 | Stage | Release 1.0 | Release 1.1 runs | Source |
@@ -331,9 +356,15 @@ for 12 nets), so a round costs 35 minutes or more whatever it changes.
 Open for release 1.1:
 
 - No build from an empty folder has run with this flow, so release 1.1 is
-  not made, the release bars (`signoff run --release`) have not run on these
-  layouts, and `make handoff` with the early and late views is shown only
-  on the incremental build (see the record of run quinag_encap-r14).
+  not made. On the incremental layouts, `make -j2 release` (commit 373b4ea,
+  13:21 to 14:36, beside each other two at a time) gave SIGNOFF PASS with
+  the release bars at all four levels: partition 29 passed, ECO partition
+  29, top 30, ECO top 30. signoff/pending held the project's row
+  `project:view-hold` at the time, and `--release` took it. `make -j4 handoff` ran on the incremental build (r10, r2,
+  r14, r5; about 8 minutes): build/handoff holds both levels' early and late
+  views for the baseline and the ECO, and each of the eight self-contained
+  SDCs read back with worst slacks equal to the project's SDC at SS, TT and
+  FF (top func: +36.329 ps setup at SS, +9.189 ps hold at FF).
 - The 6.5-hour build is not shown. On the stage times above, the chain from
   an empty folder is partition 85 minutes, top to global route 34, route 54,
   two ECO rounds 130, final and views 8, ECO top 43 and ECO top sign-off 37:
