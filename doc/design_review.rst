@@ -103,7 +103,7 @@ each fix. Every testbench run named there passes on the RTL.
    * - E1
      - Hold timed through the partition's timing view. The view holds one clock-to-output table an output, from the late path, so the top read ``hdr_data[37]`` hold 15.4 ps better than flat timing at FF, and the ECO partition's header outputs up to 138.7 ps better.
      - high
-     - The views stage adds an early group to each output and derates the inputs' hold margins (see E7 for its tables). ``make view-hold`` compares hold through the views with flat timing at every partition output. Open: with run encap_pipe-r10's views in release 1.0's tops, 8 ``scan_out`` paths read more than 2 ps worse at FF (up to 4.2 ps), and at SS 192 paths (560 for the ECO) read up to 1.15 ps (1.28 ps) better.
+     - The views stage adds an early group to each output and derates the inputs' hold margins (see E7 for its tables). ``make view-hold`` compares hold through the views with flat timing at every partition output. Open: with run encap_pipe-r10's views in release 1.0's tops, 8 ``scan_out`` paths read more than 2 ps worse at FF (up to 4.2 ps), and at SS 192 paths (560 for the ECO) read up to 1.15 ps (1.28 ps) better. In run quinag_encap-r14's top, 9 outputs read more than 2 ps worse at FF (8 ``scan_out``, up to 5.26 ps at ``scan_out[9]``, and ``hdr0_tag[1]``, 2.44 ps), and at SS 386 header outputs read up to 1.25 ps better (898 and 1.38 ps in the ECO top quinag_encap_eco-r5). The item stands in signoff/pending as the project's row ``project:view-hold``.
      - tests/test_view_hold.py (the late-only view fails); ``make view-hold`` (doc/integration.rst, section Hold through the partition's timing views)
    * - E2
      - The partition's global-route stage repaired hold to 22 ps, the routed 10 ps plus a 12 ps guard for the move to the extracted wires, and added 1,846 buffers on endpoints already at +7.5 ps. The move has no bias (-0.7 ps median at FF), only spread.
