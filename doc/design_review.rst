@@ -119,7 +119,7 @@ each fix. Every testbench run named there passes on the RTL.
      - The top's clock was set in seven ECO rounds on the extracted wires, 331 minutes of an 11-hour release build, because the tree stage left wide leaves, late leaf buffers and pads sized on placement estimates.
      - medium
      - The tree stage splits wide leaves and feeds late leaf buffers, the pads are mostly delay cells and are set again on the global-route estimate, and the ECO stage has two rounds.
-     - run quinag_encap-r12: tree stage 1,406 hold buffers and 182 pad cells, groups within 10.5 ps at SS and 17.3 ps at FF on the global-route estimate. Open: its first ECO round, the first to read the partition's early views, added 1,231 hold buffers on the routed top and left 1,760 router markers, and the run was stopped. Run quinag_encap-r14 closes in two ECO rounds (one balance of the pads on the extracted wires, one repair), 130 minutes on 12 threads against release 1.0's seven rounds and 331 minutes, with SIGNOFF PASS and all groups within 13.9 ps
+     - run quinag_encap-r12: tree stage 1,406 hold buffers and 182 pad cells, groups within 10.5 ps at SS and 17.3 ps at FF on the global-route estimate. Open: its first ECO round, the first to read the partition's early views, added 1,231 hold buffers on the routed top and left 1,760 router markers, and the run was stopped. Run quinag_encap-r14 closes in two ECO rounds (one balance of the pads on the extracted wires, one repair), 130 minutes on 12 threads against release 1.0's seven rounds and 331 minutes, with SIGNOFF PASS and all groups within 13.9 ps; the release 1.1 build from an empty folder (record runs/release-1.1.rst) ran the same two rounds in 116 minutes and took 6 hours 2 minutes in all, against release 1.0's 11 hours
    * - E5
      - The committed worst-path excerpts took the first path of the report. Run r11's setup excerpt showed the ``axi_clk`` path at +362.7 ps where the run's worst was +9.1 ps.
      - low

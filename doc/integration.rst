@@ -378,7 +378,7 @@ empty.
    * - Hold through the partition views
      - The release 1.0 views (one late clock-to-output table an output) read hold on partition outputs up to 15.4 ps (baseline) and 138.7 ps (ECO) better than flat timing at FF. The views stage now writes early and late groups; on the release 1.0 layouts they read no output better than flat but 0.79 ps at SS for the ECO partition, and 18 to 31 paths a case, from outputs with a long inner wire, more than 2 ps worse (up to 6.7 ps). ``make view-hold`` fails on both; see Hold through the partition's timing views.
    * - Release 1.1
-     - Not made. The partition of run encap_pipe-r10, its ECO (run encap_pipe_eco-r2) and the top of run quinag_encap-r14 are signed off (SIGNOFF PASS, incremental runs); no build from an empty folder has made them yet.
+     - Made at commit fd70a9f (record runs/release-1.1.rst): one ``make -j4 signoff`` from an empty build folder, in 6 hours 2 minutes of one working session, rebuilt both levels, the baseline and the ECO, with the figures of runs encap_pipe-r10, encap_pipe_eco-r2, quinag_encap-r14 and quinag_encap_eco-r5, and each level's ``signoff run --release`` gave SIGNOFF PASS. ``make view-hold`` and ``make view-hold-eco`` failed in it, as signoff/pending lists (section Hold through the partition's timing views). ``make handoff`` ran whole inside it: all eight self-contained SDCs were written and read back with worst slacks equal to the project's SDC at SS, TT and FF.
 
 The IR drop of the top is 1.23% at 117.46 mW against its 1.5% share, and the
 partition's 0.40% at 24.9 mW against its 1.0% share (runs quinag_encap-r11

@@ -49,10 +49,10 @@ release-1.0,encap_pipe,ECO signoff (make signoff from an empty build folder),140
 release-1.0,quinag_encap,signoff (make signoff from an empty build folder),9.1,0.0,9.8,0,0,2986.8,020302e (SIGNOFF PASS 29; --release SIGNOFF PASS 30; figures equal to quinag_encap-r11),4514
 release-1.0,quinag_encap,ECO signoff (make signoff from an empty build folder),9.2,0.0,9.8,0,0,3006.3,020302e (SIGNOFF PASS 29; --release SIGNOFF PASS 30; figures equal to quinag_encap_eco-r4),4782
 encap_pipe-r9,encap_pipe,signoff,99.6,0.0,10.2,0,0,3729.0,ef13d6f (SIGNOFF FAIL on record alone as figures moved; with --record SIGNOFF PASS 28),1795
-quinag_encap-r12,quinag_encap,route (ECO round 1 left 1760 router markers; stopped),-12.6,-26.4,-5.5,,1760,,330f04e and 77d8fb0 on r11's placement; tree stage 1,406 hold buffers; extracted figures before the ECO stage,
+quinag_encap-r12,quinag_encap,route (ECO round 1 left 1760 router markers; stopped),-12.6,-26.4,-5.5,,1760,,"330f04e and 77d8fb0 on r11's placement; tree stage 1,406 hold buffers; extracted figures before the ECO stage",
 encap_pipe-r10,encap_pipe,signoff,70.6,0.0,5.8,0,0,3667.4,71338f5 on r9's placement (SIGNOFF PASS 28 with --record),682
 encap_pipe_eco-r2,encap_pipe,ECO signoff,83.5,0.0,10.3,0,0,3722.1,0123175 on r10's routed partition (SIGNOFF PASS 28 with --record),686
-quinag_encap-r13,quinag_encap,signoff (SIGNOFF FAIL: slack, electrical; power, ir, levels not run),-20.4,-30.9,8.9,0,0,2804.1,14414cd (r12's flow on encap_pipe-r10 with anchored views); setup missed on queue_row[11] to pipe2_wr_data[11],1731
+quinag_encap-r13,quinag_encap,"signoff (SIGNOFF FAIL: slack, electrical; power, ir, levels not run)",-20.4,-30.9,8.9,0,0,2804.1,14414cd (r12's flow on encap_pipe-r10 with anchored views); setup missed on queue_row[11] to pipe2_wr_data[11],1731
 quinag_encap-r14,quinag_encap,global_route,2.5,0.0,-15.4,,,,e45845e (setup repaired at global route; -122.0 ps before the repair),
 quinag_encap-r14,quinag_encap,route (extracted),14.6,0.0,-36.8,,28,,e45845e (route on 12 threads; hold -54.9 ps at SS),
 quinag_encap-r14,quinag_encap,eco round 1 (stopped),,,,,459,,fbecf4f (router held at 459 markers for 15 of 31 passes of its second try; stopped; no database written),
@@ -60,3 +60,7 @@ quinag_encap-r14,quinag_encap,eco round 1 (new session after a stop on a partiti
 quinag_encap-r14,quinag_encap,final (eco round 2),36.3,0.0,9.2,0,0,2802.3,bb23ca5 (263 hold and 2 slew buffers; router 0 markers after 7 passes; flat timing clock-groups floorplan-checks scan-shift fourstate PASS; view-hold FAIL as pending),1721
 quinag_encap-r14,quinag_encap,signoff (make signoff-top with --record),36.3,0.0,9.2,0,0,2802.3,bb23ca5 (SIGNOFF PASS 29; power 116.58 mW; IR drop 1.14%),1721
 quinag_encap_eco-r5,quinag_encap,eco_hold on quinag_encap-r14 with encap_pipe_eco-r2 and its signoff,36.2,0.0,10.1,0,0,2807.6,bb23ca5 (51 hold buffers; router 0 markers; flat timing PASS +10.3 ps func FF; SIGNOFF PASS 29 with --record; subsystem goals PASS),1772
+release-1.1,encap_pipe,signoff (make signoff from an empty build folder),70.6,0.0,5.8,,0,3667.4,fd70a9f (signoff run --release SIGNOFF PASS 29; figures equal to encap_pipe-r10; build 15:44 to 21:46 in one session),682
+release-1.1,encap_pipe,ECO signoff (make signoff from an empty build folder),83.5,0.0,10.3,,0,3722.1,fd70a9f (signoff run --release SIGNOFF PASS 29; figures equal to encap_pipe_eco-r2),686
+release-1.1,quinag_encap,signoff (make signoff from an empty build folder),36.3,0.0,9.2,0,0,2802.3,fd70a9f (signoff run --release SIGNOFF PASS 30; figures equal to quinag_encap-r14; two ECO rounds 116 min; view-hold FAIL as pending),1721
+release-1.1,quinag_encap,ECO signoff (make signoff from an empty build folder),36.2,0.0,10.1,0,0,2807.6,fd70a9f (signoff run --release SIGNOFF PASS 30; figures equal to quinag_encap_eco-r5; subsystem goals PASS; build 6 h 2 min),1772

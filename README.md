@@ -55,7 +55,9 @@ quinag_encap_eco-r5 (`make eco-top` on r14 with the ECO partition of run
 encap_pipe_eco-r2, and `make eco-top-signoff` with `--record`, commit
 bb23ca5). Figures in parentheses are release 1.0's (top run
 quinag_encap-r11, ECO top quinag_encap_eco-r3 and -r4; section Release 1.0).
-These are incremental runs; no build from an empty folder has made them yet.
+These are incremental runs; the release 1.1 build from an empty folder
+(commit fd70a9f, section Release 1.1) rebuilt all four levels with the
+same figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -95,11 +97,13 @@ These are incremental runs; no build from an empty folder has made them yet.
 ## Status
 
 Release 1.0 is made, at commit 020302e, from one `make signoff` in a clean
-checkout with an empty build folder (section Release 1.0). Release 1.1 is in
-work (section Release 1.1): the partition of run encap_pipe-r10, its
-fill-byte ECO (run encap_pipe_eco-r2), the top of run quinag_encap-r14 and
-its ECO top (run quinag_encap_eco-r5) are signed off in incremental runs
-(SIGNOFF PASS with `--record`) and stand in the table of targets. For
+checkout with an empty build folder (section Release 1.0). Release 1.1 is
+made at commit fd70a9f in the same way, in one working session (section
+Release 1.1): the partition of run encap_pipe-r10, its fill-byte ECO (run
+encap_pipe_eco-r2), the top of run quinag_encap-r14 and its ECO top (run
+quinag_encap_eco-r5) were signed off in incremental runs (SIGNOFF PASS with
+`--record`), stand in the table of targets, and the release build rebuilt
+them with the same figures and SIGNOFF PASS with the release bars. For
 release 1.0, both levels passed `signoff` whole, for the baseline and for
 the fill-byte ECO: the partition in run encap_pipe-r8, the top in run
 quinag_encap-r11 (seventh ECO round, layout of commit 271f478), the ECO
@@ -131,24 +135,31 @@ each run on the database of the round before it. The release build from an
 empty folder rebuilt all four levels with figures equal to these, and its
 sign-off and release runs are in section Release 1.0.
 
-Open:
+Open in release 1.0 (release 1.1's answer after each):
 
 - The top's hold buffers grew from 3,976 (r10) to 4,514, most of them
   between the partitions' header outputs and the header registers; the ECO
   top adds 268 more cells. The release build gave the same counts.
+  Release 1.1: 1,721 in the top and 51 more in the ECO top.
 - The partition's timing views read hold on partition outputs better than
   flat timing (15.4 ps at FF for the baseline, 138.7 ps for the ECO
   partition); doc/integration.rst says what a chip that times through them
-  must allow.
+  must allow. Release 1.1: early and late views, read no more than 1.38 ps
+  better than flat timing, but up to 5.26 ps worse at FF (open, section
+  Release 1.1).
 - The ECO top's hold repair sets each register's gap to flat timing as hold
   uncertainty on its clock pin, which also tightens the register's scan-input
   path; the repair reported that it could not meet its margin there
   (-38.4 ps with the gap applied, on `hdr1_data[248]` of a site, again in
-  the release build). Flat timing after it reads +4.1 ps.
+  the release build). Flat timing after it reads +4.1 ps. Release 1.1:
+  the ECO top's repair adds 51 hold buffers, and flat timing reads
+  +10.3 ps after it.
 - The whole build takes about 11 hours of wall time on this machine at 8
   threads a stage, longer than one working session, so a release build
   needs its build folder kept between sessions. Whether a run at more
-  threads gives the same layout has not been shown.
+  threads gives the same layout has not been shown. Release 1.1: the
+  build took 6 hours 2 minutes in one session, with the top's route stage and ECO
+  rounds on 12 threads.
 
 `.ci/run` passed at commit 020302e from a fresh clone with an empty HOME in
 12 min 32 s (69 tests), two make jobs of three threads each, beside the
@@ -210,15 +221,40 @@ top's sign-off, and the top's sign-off 63. A stopped build starts again at
 the stage or ECO round that it was in when the build folder is kept: in a
 new clone, link `build` to the same folder and run the same command.
 
-## Release 1.1 (in work)
+## Release 1.1
 
 Release 1.1 keeps the function, outlines, pins, sites and limits of release
 1.0 and takes back hold repair at its causes, with partition views that are
-right for hold and a build that fits one session. It is not made yet: every
-level is signed off in incremental runs (partition r10, ECO partition r2,
-top r14, ECO top r5), and the subsystem's goals are met on them, but no
-build from an empty folder has made them. The release bars pass on them
-(`make release`, SIGNOFF PASS at all four levels). What has landed:
+right for hold and a build that fits one session. Record:
+runs/release-1.1.rst (stage times: runs/release-1.1-stage-times.rst).
+
+Made at commit fd70a9f, from one `make -j4 signoff` in a fresh clone with
+`build` linked to an empty folder, on a machine with no earlier build, from
+15:44 to 21:46 UTC on 2026-12-25: 6 hours 2 minutes of wall time, in one working
+session, with nothing resumed. `make signoff` runs each level's sign-off
+with the release bars (`signoff run --release`), so that one run a level
+serves both; the records in runs/signoff.csv are those of the incremental
+runs below, and each release run's `record` check compared the build with
+them.
+
+| Level | `signoff run --release` in `make signoff` | Figures |
+|---|---|---|
+| `encap_pipe` | SIGNOFF PASS, 29 passed | setup +70.6 ps at SS, hold +5.8 ps at FF, 3,667.4 um2, 24.745 mW |
+| `encap_pipe_eco` | SIGNOFF PASS, 29 passed | setup +83.5 ps, hold +10.3 ps, 1.0149 times the baseline's cell area |
+| `quinag_encap` | SIGNOFF PASS, 30 passed | setup +36.3 ps at SS, hold +9.2 ps at FF, 116.58 mW |
+| `quinag_encap_eco` | SIGNOFF PASS, 30 passed | setup +36.2 ps at SS, hold +10.1 ps at FF, 116.79 mW; frozen 5 of 5 |
+
+In the same build, `make flat-timing` and `make flat-timing-eco` pass at
+all four sites in both modes at SS and FF (func hold at FF +5.8 ps and
++10.3 ps, the worst figures), and `make clock-groups` (13.3 ps at SS,
+13.9 ps at FF), `make scan-shift`, `make floorplan-checks`, `make
+fourstate` and `make subsystem-goals` pass. `make view-hold` and `make
+view-hold-eco` fail, as signoff/pending lists in the project's row
+`project:view-hold` (5.26 ps worse than flat timing at FF on `scan_out[9]`,
+1.25 ps and 1.38 ps better at SS), so `make signoff` ended with the list of
+those two failed steps. `make handoff` ran whole inside the build.
+
+The changes against release 1.0, and the incremental runs that made them:
 
 - The partition repairs hold once, on the extracted wires (run
   encap_pipe-r9, SIGNOFF PASS, record runs/encap_pipe/encap_pipe-r9.rst):
@@ -306,10 +342,11 @@ build from an empty folder has made them. The release bars pass on them
   (`STAGE_THREADS_route`, `STAGE_THREADS_eco` in flow/quinag_encap.mk,
   hashed into their stamps); the rest of the build on 8.
 
-Release 1.0 beside the signed-off incremental runs of release 1.1 (runs
-encap_pipe-r10, encap_pipe_eco-r2, quinag_encap-r14 and quinag_encap_eco-r5,
-commit bb23ca5 for the tops; not yet a release build). Hold cells are
-counted in the layouts by `make hold-buffers`, the rest is `signoff`'s:
+Release 1.0 beside release 1.1. The release 1.1 build's figures equal
+those of the incremental runs encap_pipe-r10, encap_pipe_eco-r2,
+quinag_encap-r14 and quinag_encap_eco-r5, which the table names. Hold cells
+are counted in the layouts by `make hold-buffers`, the rest is
+`signoff`'s:
 
 | Level | Hold cells | Placed cells | Cell area um2 | Power mW | Setup at SS | Hold at FF | IR drop |
 |---|---|---|---|---|---|---|---|
@@ -325,61 +362,52 @@ counted in the layouts by `make hold-buffers`, the rest is `signoff`'s:
 The subsystem (four partitions and the top) holds 4,449 hold cells against
 18,090 and 17,471.75 um2 against 18,371.20 (0.951) for the baseline, and
 4,516 against 18,362 and 17,696.13 um2 against 18,609.10 (0.951) for the
-ECO. Release 1.0's build took about 11 hours; release 1.1's build time is
-not measured yet (estimate below).
+ECO (`make subsystem-goals` in the release build). Release 1.0's build
+took about 11 hours of wall time, in two sessions; release 1.1's took
+6 hours 2 minutes, in one.
 
-Stage times measured so far, at 8 threads a stage, against release 1.0:
+Stage times of the two release builds (release 1.1: runs/release-1.1-stage-times.rst):
 
-| Stage | Release 1.0 | Release 1.1 runs | Source |
-|---|---|---|---|
-| Partition, synthesis to placement | 12 min | not run again (r10 starts from r9's placement) | release 1.0 |
-| Partition, tree stage to views | 68 min | 73 min (tree 4, global route 2, route 48, ECO 14, final and views 5), beside other runs | encap_pipe-r10 |
-| ECO partition | 38 min | 30 min (routes 13, ECO 13, final and views 4) | encap_pipe_eco-r2 |
-| Top, floorplan to global route | 30 min | 28 min (placement 10, tree 7, global route 6); r14: tree and global route 10.5, global route with its setup repair 5.5 | quinag_encap-r13, r14 |
-| Top, route stage | 85 min | 71 min; 54 min on 12 threads | quinag_encap-r13, r14 |
-| Top, ECO rounds | 331 min (7 rounds) | r13: 134 min (round 1 98, 34 router passes; round 2 36, 6 passes); r14 on 12 threads: 130 min (round 1 17 to its router's stop and 81 in the new session, 35 passes; round 2 32, 7 passes) | quinag_encap-r13, r14 |
-| Top, final and views | 7 min and views | 8 min (final 5, views 3) | quinag_encap-r14 |
-| Top sign-off | 63 min | 37 min on 4 cores, beside the ECO top | quinag_encap-r14 |
-| ECO top and its sign-off | 57 and 63 min | 43 min, and 37 min on 12 cores | quinag_encap_eco-r5 |
+| Stage | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Partition, synthesis to views | 80 min | 80 min (route 45 on 8 threads, ECO stage 20) |
+| ECO partition, after the partition | 38 min | 39 min, beside the top |
+| Top, synthesis to global route | 30 min | 35 min |
+| Top, route stage | 85 min (8 threads) | 59 min (12 threads) |
+| Top, ECO rounds | 331 min (7 rounds) | 116 min (2 rounds; the first 24 to the router's stop and 65 in the new session, the second 27) |
+| Top, final stage and views | 7 min | 6 min |
+| ECO top | 57 min | 42 min |
+| Top sign-off | 63 min | 56 min, beside the ECO top |
+| ECO top sign-off | 63 min | 22 min on 12 cores |
+| Release runs after the build | about 60 min | none: the sign-off runs carry the release bars |
+| Wall time | about 11 hours | 6 hours 2 minutes |
 
-On these figures the chain from an empty folder (partition 85 minutes, top
-to global route 28, route 71, two ECO rounds 134, final and views 10, ECO
-top 57, ECO top sign-off 30 to 63) is 6.9 to 7.5 hours at 8 threads, over
-the 6.5-hour goal; the first ECO round's router passes are the stage that
-must shrink. On 12 threads the router's first pass took 11.5 minutes
-against 13.8 on 8 (run r14): the route stage gained a sixth, and with ECO
-rounds like r13's the chain would be about 6.5 to 7 hours, still not shown
-under the goal. Each ECO round's route runs the router's first passes on
-the whole top (17 and 15 minutes at 8 threads in release 1.0's fourth round,
-for 12 nets), so a round costs 35 minutes or more whatever it changes.
+The serial chain of release 1.1 is the partition (80 minutes), the top to
+its views (217), the ECO top (42) and the ECO top's sign-off
+(22). The stage that shrank most is the top's ECO rounds; the
+first round's router stop on a partition pin (24 minutes) recurs in every
+build from these inputs, and the two route stages are the next to shrink.
 
 Open for release 1.1:
 
-- No build from an empty folder has run with this flow, so release 1.1 is
-  not made. On the incremental layouts, `make -j2 release` (commit 373b4ea,
-  13:21 to 14:36, beside each other two at a time) gave SIGNOFF PASS with
-  the release bars at all four levels: partition 29 passed, ECO partition
-  29, top 30, ECO top 30. signoff/pending held the project's row
-  `project:view-hold` at the time, and `--release` took it. `make -j4 handoff` ran on the incremental build (r10, r2,
-  r14, r5; about 8 minutes): build/handoff holds both levels' early and late
-  views for the baseline and the ECO, and each of the eight self-contained
-  SDCs read back with worst slacks equal to the project's SDC at SS, TT and
-  FF (top func: +36.329 ps setup at SS, +9.189 ps hold at FF).
-- The 6.5-hour build is not shown. On the stage times above, the chain from
-  an empty folder is partition 85 minutes, top to global route 34, route 54,
-  two ECO rounds 130, final and views 8, ECO top 43 and ECO top sign-off 37:
-  about 6.5 hours, with no margin. The first ECO round's router stop costs
-  17 minutes of it, and recurs in every build from the same inputs.
-- `make view-hold` still fails. On run r14's top, 9 partition outputs read
-  hold more than 2 ps worse through the views at FF (8 `scan_out`, up to
-  5.26 ps, and `hdr0_tag[1]`, 2.44 ps), and 386 header outputs read better
-  at SS, up to 1.25 ps (898 and 1.38 ps in the ECO top). Three forms of the
-  views were tried (constant shift, derates once with no output capacitance,
-  anchored tables); what remains is the one-load table against the wires
-  around each port. It stands in signoff/pending as the project's row
+- `make view-hold` and `make view-hold-eco` fail. In the release build, as
+  in run r14, 9 partition outputs read hold more than 2 ps worse through
+  the views at FF (8 `scan_out`, up to 5.26 ps at `scan_out[9]`, and
+  `hdr0_tag[1]`, 2.45 ps), and header outputs read better at SS, up to
+  1.25 ps (1.38 ps in the ECO top). Three forms of the views were tried
+  (constant shift, derates once with no output capacitance, anchored
+  tables); what remains is the one-load table against the wires around
+  each port. It stands in signoff/pending as the project's row
   `project:view-hold`, with these figures.
-- Run r13's top (unsigned) missed setup by 20.4 ps and the `west_plain`
-  group by 1.8 ps at SS; r14 closes both (+36.3 ps, `west_plain` -3.2 ps).
+- The first ECO round's router stops on a partition pin without access
+  point (DRT-1231, `u_pipe3/wr_data[248]`) in every build from these inputs,
+  and the round runs again in a new session: 24 minutes of the chain.
+- The ECO rounds' repairs time new wires on wire-load estimates (OpenROAD's
+  EST-0027), and the global-route estimate reads the west groups about
+  58 ps later at SS against the sites than the routed wires, so the pads
+  set there are set again in the first ECO round.
+- The worst data slew at SS is 0.316 ns at `_12171_/A`, under the limit of
+  0.32 ns with little room.
 
 ## Tools
 
