@@ -1,6 +1,14 @@
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The chip may bring axi_clk to its pin up to 20 ps before or after core_clk,
+# so the crossing paths carry that offset on top of the uncertainty.
+set pin_offset 20
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {30 + $pin_offset}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $pin_offset}]
+}
+
 set_load 4 [all_outputs]
 set_load 10 [get_ports hdr*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -158,7 +158,6 @@ module encap_pipe #(
 
   profile_access u_profile_access (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_n),
     .scan_en            (scan_en),
     .write_valid        (write_valid),
     .write_select       (write_select),

@@ -1,6 +1,5 @@
 module profile_access (
   input  logic               core_clk,
-  input  logic               core_rst_n,
   input  logic               scan_en,
 
   input  logic               write_valid,
@@ -26,13 +25,11 @@ module profile_access (
   assign write_next[0] = write_valid & (write_select == 3'd4);
   assign write_next[1] = write_valid & (write_select == 3'd5);
 
+  // The delayed enable carries no reset: a write that the input register has
+  // taken lands in the profile macro one edge after the banks, even when a
+  // reset starts at that edge. It follows write_valid, which is reset.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      profile_write <= 2'b00;
-    end
-    else begin
-      profile_write <= write_next;
-    end
+    profile_write <= write_next;
   end
 
   clock_gate u_delay_gate (

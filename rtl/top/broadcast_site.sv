@@ -21,6 +21,7 @@ module broadcast_site (
 
   logic data_clk;
   logic deliver;
+  logic refused;
 
   // site word
   clock_gate u_data_gate (
@@ -37,14 +38,19 @@ module broadcast_site (
   end
 
   // delivery in an update slot
-  // Delivery waits while core_rst_n is low, because the pointer register then clears its slot flag
-  // and the partition would see wr_valid outside a slot.
+  // core_rst_n is the registered copy, so it shows the port's reset of the cycle before. Delivery
+  // waits while it is low, because the pointer register then clears its slot flag and the
+  // partition would see wr_valid outside a slot. A slot in the first cycle of a reset at the port
+  // still delivers here. The partition takes its reset from the same copy, which is low when the
+  // write reaches it, and drops the write. The site is then pending again (refused), so the write
+  // goes out in a later slot or is cleared with the site by the port reset.
   assign deliver = pending && pointer_slot && !pointer_valid && core_rst_n;
+  assign refused = wr_valid && !core_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (port_reset)
       pending <= 1'b0;
-    else if (load)
+    else if (load || refused)
       pending <= 1'b1;
     else if (deliver)
       pending <= 1'b0;

@@ -140,6 +140,7 @@ module quinag_encap (
   logic [7:0]   site_addr;
   logic [255:0] site_data;
   logic [3:0]   site_pending;
+  logic [3:0]   site_waiting;
   logic [3:0]   site_delivered;
 
   logic         pipe0_ptr_valid;
@@ -283,7 +284,7 @@ module quinag_encap (
     .command_finish    (command_finish),
     .command_error     (command_error),
     .command_read_data (command_read_data),
-    .site_pending      (site_pending),
+    .site_pending      (site_waiting),
     .queue_occupied    (queue_occupied),
     .rebuilding        (rebuilding),
     .free_count        (free_count),
@@ -370,6 +371,10 @@ module quinag_encap (
   );
 
   // write broadcast
+  // STATUS counts a site as pending also in the cycle in which its partition refuses a write handed
+  // over in the first cycle of a core reset, before the site takes the write back.
+  assign site_waiting = site_pending | (site_delivered & {4{!core_rst_retimed_n}});
+
   write_broadcast u_broadcast (
     .core_clk       (core_clk),
     .port_reset     (port_reset),
