@@ -64,12 +64,11 @@ Clocks
 ``core_clk`` runs at 1.0 GHz. ``axi_clk`` must come from the chip's divider as
 ``core_clk`` divided by two, and it must reach the ``axi_clk`` pin with its
 rising edges aligned to ``core_clk`` rising edges at the ``core_clk`` pin. The
-block constrains ``axi_clk`` as a clock generated from the ``core_clk`` pin,
-and its crossing paths are closed with the two pins in phase and only the clock
-uncertainty as margin. The chip tree must therefore balance the two pins to the
-same insertion delay. Any offset between them counts against the 30 ps setup
-and 8 ps hold uncertainty of the crossing paths. In shift mode both pins take
-the 100 MHz shift clock.
+block constrains ``axi_clk`` as a clock generated from the ``core_clk`` pin.
+The chip must bring the two rising edges to the pins within 20 ps of each other
+at SS and at FF, either pin first. The crossing paths are closed with that
+offset added to the 30 ps setup and 8 ps hold uncertainty, in both modes. In
+shift mode both pins take the 100 MHz shift clock.
 
 Clock latency at the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

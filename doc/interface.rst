@@ -291,7 +291,10 @@ The latency is the same for all pointers, whatever their count and whatever the
 other pipes do. ``hdr_valid`` is high for one cycle per lookup and low
 otherwise. While it is low, ``hdr_data``, ``hdr_mask`` and ``hdr_tag`` hold
 their last values. A pointer with ``valid`` clear gives no header, whatever its
-other fields.
+other fields. At the partition, a lookup presented in cycle t gives its header
+only if ``core_rst_n`` is high in cycles t to t+4 (t+5 at ``XBAR_LANES`` = 32).
+``hdr_data``, ``hdr_mask`` and ``hdr_tag`` are undefined until the first header
+after a reset.
 
 For a lookup of granule g with n granules, record byte j (j below 8n) is byte j
 mod 8 of granule (g + j div 8) mod 1024, and bytes 8n to 31 are zero. The
@@ -328,7 +331,9 @@ macro stores all 256 bits at index ``wr_addr[5:0]``.
 
 A write presented with its slot in cycle s is seen by all lookups presented in
 cycle s+1 or later, and by none presented in cycle s-1 or earlier. A slot never
-gives a header.
+gives a header. ``wr_valid`` may be asserted in a cycle with ``core_rst_n`` low,
+and that write is not stored. A write presented with ``core_rst_n`` high is
+stored even if a reset starts in the next cycle.
 
 Register map
 ------------
@@ -536,7 +541,7 @@ Requests that meet
    * - FREE of a slab that is not allocated
      - SLVERR, no change.
    * - FREE repeated after its answer was lost
-     - SLVERR, no change. An ALLOC between the two would pop that slab, because FREE pushes at the head, and the repeat would then free it again. Software repeats a FREE before its next ALLOC.
+     - SLVERR, no change. An ALLOC between the two would pop that slab, because FREE pushes at the head, and the repeat would then free it again. Software repeats a FREE, and takes its answer, before it sends another ALLOC.
    * - ALLOC whose answer was lost
      - The slab stays allocated under the owner tag. Software finds it by reading the SLAB window.
    * - Table writes while pipe p gets no slot (queue empty, no site pending at first)
@@ -569,7 +574,7 @@ and h the first edge after r that samples it high again.
    * - Headers
      - ``hdr<p>_valid`` is first cleared at edge r+1 and is low after every edge from r+1 to h+6. The headers that would have been presented there are lost, and a header presented after edge r is kept. ``hdr<p>_data``, ``hdr<p>_mask`` and ``hdr<p>_tag`` are undefined until the first header after the reset.
    * - Broadcast
-     - Queue and sites are cleared, and writes that some pipe has not yet taken are lost. Shadows and pipes can then differ, and software rewrites the tables.
+     - Queue and sites are cleared at the edges from r+4 to h+4, so a slot at those edges delivers nothing, and writes that some pipe has not yet taken are lost. Shadows and pipes can then differ, and software rewrites the tables.
    * - Port reset
      - Acts at the core edges from r+4 to h+4, so it lasts at least two core cycles. A reset that only one core edge sees, one that falls between two ``axi_clk`` edges included, is a full core reset.
    * - Acceptance
@@ -577,7 +582,7 @@ and h the first edge after r that samples it high again.
    * - Transfers in flight
      - A transfer whose response has not appeared at the port by the time the port reset starts is answered SLVERR. It may or may not have been executed. A response that has already appeared is kept until it is taken.
    * - Allocator
-     - OWNER is 0. The rebuild starts when the port reset ends. During it, ALLOC reads 0 (OKAY), FREE and SLAB reads wait and then run, and STATUS, OWNER and table writes are served at once.
+     - OWNER is 0. The rebuild starts when the port reset ends. During it, ALLOC reads 0 (OKAY), FREE and SLAB reads wait and then run, and STATUS, OWNER and table writes are served at once. A request of the other channel may wait with a FREE or SLAB read and then runs after the rebuild.
 
 AXI reset
 ~~~~~~~~~

@@ -96,7 +96,9 @@ profile macros at edge 4 and never meets a lookup's read of the same macro. A
 pointer with both ``valid`` and ``slot`` set is looked up, and the pending
 write waits for the next slot. The wide registers of stages 4 to 6 are clock
 gated by their stage valid. Data registers carry no reset. Only the valid bits
-and the control state are reset.
+and the control state are reset. The delayed profile write enable is not reset
+either, so a write taken at edge 2 reaches the profile macros even when a reset
+starts at edge 3.
 
 Memories
 --------
@@ -213,8 +215,10 @@ Sizing parameter
 design, and 32 is the only other legal value. At 32 a record takes two passes
 through the crossbar, so a pipe can take a lookup only every second cycle and
 its rate halves to 0.5 G records/s. A lookup presented in the cycle after an
-accepted one is then dropped. The partition's cell count moves with it more
-than with any other parameter.
+accepted one is then dropped. The partition then presents each header 6 cycles
+after its pointer, and lanes 0 to 31 of ``hdr_data`` change in the cycle before
+``hdr_valid``. The partition's cell count moves with it more than with any
+other parameter.
 
 At 64 the partition synthesizes to 26,141 cells, and 33,925 are placed once
 the clock tree and the repair buffers are in (run encap_pipe-r7, the layout of
@@ -308,6 +312,13 @@ update slot of its pipe and then stops being pending. The next word loads when
 no site is pending. STATUS shows a pipe as pending while its site is pending or
 the queue is occupied, with no gap between the two.
 
+The site decides a delivery on the registered copy of ``core_rst_n``, which
+does not yet show a reset that starts in the slot's cycle. The partition, reset
+from the same copy, refuses the write one cycle later. The site then takes the
+write back and is pending again, and STATUS shows the pipe pending in the cycle
+between. The write goes out in the next slot after the reset, or is cleared with
+the site by the port reset.
+
 Shadows
 ~~~~~~~
 
@@ -347,7 +358,9 @@ Clocks
 
 ``axi_clk`` is ``core_clk`` divided by two in the chip's divider, and each
 ``axi_clk`` rising edge coincides with a ``core_clk`` rising edge at the
-boundary. Paths between the two clocks are timed as ordinary synchronous paths.
+boundary, within an offset of 20 ps either way at the two pins. Paths between
+the two clocks are timed as ordinary synchronous paths, with that offset added
+to the clock uncertainty.
 
 Resets
 ------
@@ -728,6 +741,8 @@ Top ports
      - 30 ps, all modes
    * - Hold uncertainty
      - 8 ps, all modes
+   * - Clock pin offset
+     - 20 ps between ``axi_clk`` and ``core_clk`` either way, added to both uncertainties on the paths between the two clocks, all modes
    * - On-chip variation
      - 5% derate at sign-off
    * - Macro timing
