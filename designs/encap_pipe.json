@@ -33,7 +33,8 @@
       "+test=lookup",
       "+test=back_to_back",
       "+test=slot_writes",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=reset_writes"
     ]
   },
   "spec": "doc/specification.rst",

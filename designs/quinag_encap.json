@@ -14,7 +14,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=lookup", "+test=back_to_back", "+test=slot_writes", "+test=alloc_free",
-                 "+test=core_reset", "+test=axi_reset", "+test=starved", "+test=vectors", "+test=random +seed=1"]
+                 "+test=core_reset", "+test=reset_writes", "+test=axi_reset", "+test=starved", "+test=vectors",
+                 "+test=random +seed=1"]
   },
   "spec": "doc/specification.rst",
   "model": "model/encap_model.py",

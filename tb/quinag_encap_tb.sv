@@ -2051,6 +2051,184 @@ module quinag_encap_tb;
     wait_headers_drained();
   endtask
 
+  function automatic string cycle_name(string base, int offset);
+    if (offset == 0) return base;
+    return $sformatf("%s%s%0d", base, offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+  endfunction
+
+  // STATUS read presented so that the AXI edge after next takes it, which is edge_taken
+  task automatic present_status_read(output int id, output int edge_taken);
+    int waited;
+    id = post_read(STATUS_ADDRESS, 0);
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+      if (waited > WAIT_LIMIT) begin
+        fail("STATUS read not taken");
+        finish_now();
+      end
+    end while (!(s_axi_arvalid && s_axi_arready && cycle % 2 == 0));
+    edge_taken = cycle + 2;
+  endtask
+
+  // Table writes in the slots next to a core reset. A slot in the cycle before the reset delivers its
+  // write, to a profile macro too. A slot in the first cycle of the reset hands the write to a partition
+  // that drops it, so the site must keep it pending and send it in the first slot after the reset.
+  task automatic run_reset_writes();
+    int profile;
+    int granule;
+    logic [63:0][5:0] selects;
+    logic [255:0] record;
+    logic [3:0] pending;
+    header_t old_header [PIPES];
+    header_t new_header;
+    int first_error;
+    profile = 27;
+    granule = 520;
+    start_up();
+    wait_rebuild();
+
+    // one profile and a four-granule record that uses it
+    set_background(BACKGROUND_SLOTS);
+    for (int lane = 0; lane < 64; lane++) selects[lane] = 6'((5 * lane) % 32);
+    load_profile(profile, make_profile(selects, 64'h0F0F_3C3C_A5A5_9669, 6'd63));
+    for (int position = 0; position < 32; position++) record[8 * position +: 8] = 8'(11 * position + 3);
+    record[7:0] = {2'b10, 6'(profile)};
+    for (int step = 0; step < 4; step++) load_granule(granule + step, record[64 * step +: 64]);
+    set_background(BACKGROUND_IDLE);
+    wait_broadcast_idle();
+
+    // STATUS around a delivery with the core running: pending up to the slot s, clear from s+1
+    for (int lag = 0; lag < 4; lag++) begin
+      int id;
+      int edge_taken;
+      first_error = errors;
+      record[15:8] = 8'(lag + 1);
+      axi_write(RECORD_BASE + 16'(8 * granule), record[31:0], 4'hF, OKAY);
+      wait_sites_loaded();
+      present_status_read(id, edge_taken);
+      tick(lag);
+      for (int pipe = 0; pipe < PIPES; pipe++) plan(pipe, idle_pointer(1));
+      wait_for(id);
+      pending = lag < 2 ? 4'h0 : 4'hF;
+      if (response_of[id] != OKAY || data_of[id][3:0] != pending)
+        fail($sformatf("STATUS %08h/%0d read in cycle %s of a slot that delivers to every pipe, expected pending %h",
+                       data_of[id], response_of[id], cycle_name("s", 2 - lag), pending));
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        for (int count = 0; count < 4; count++) plan(pipe, lookup_of(granule, count));
+      wait_headers_drained();
+      if (errors > first_error)
+        $display("note: %0d errors after the STATUS read in cycle %s of a delivering slot", errors - first_error,
+                 cycle_name("s", 2 - lag));
+    end
+
+    // profile mask words inverted, delivered by pipes 0 and 3 in the slot just before a reset of one to
+    // three cycles, by pipe 1 two cycles before it and by pipe 2 three
+    for (int trial = 0; trial < 6; trial++) begin
+      int half;
+      int length;
+      int slot_edge;
+      logic [15:0] address;
+      logic [31:0] word;
+      half = trial / 3;
+      length = 1 + trial % 3;
+      address = PROFILE_BASE + 16'(64 * profile + 32 * half + 24);
+      word = random_word();
+      set_background(BACKGROUND_SLOTS);
+      axi_write(address, word, 4'hF, OKAY);
+      wait_broadcast_idle();
+      set_background(BACKGROUND_IDLE);
+      first_error = errors;
+      word = ~word;
+      axi_write(address, word, 4'hF, OKAY);
+      wait_sites_loaded();
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        for (int gap = 0; gap < 2 - pipe % 3; gap++) plan(pipe, idle_pointer());
+        plan(pipe, idle_pointer(1));
+      end
+      slot_edge = cycle + 4;
+      tick(3);
+      core_rst_n_next = 0;
+      tick(length);
+      core_rst_n_next = 1;
+      tick(8);
+      if (port_low_edge != slot_edge + 1) fail("bench error: the reset did not follow the slot");
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        if (pipe_profile[pipe][profile][256 * half + 192 +: 32] != word)
+          fail($sformatf("bench error: pipe %0d is not expected to show the new mask word", pipe));
+      wait_rebuild();
+      expect_read(address, word);
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        for (int count = 0; count < 4; count++) plan(pipe, lookup_of(granule, count));
+      wait_headers_drained();
+      if (errors > first_error)
+        $display("note: %0d errors after the mask write to profile half %0d before a %0d-cycle reset",
+                 errors - first_error, half, length);
+    end
+
+    // record writes in a slot in the first cycle of a one- or two-cycle reset, sent again in the slot at
+    // h+1, with a STATUS read in cycle r-1, r, r+1 or r+2
+    // One pipe gets no slot and loses the write when the port reset clears the sites.
+    for (int trial = 0; trial < 8; trial++) begin
+      int length;
+      int lag;
+      int quiet;
+      int id;
+      int edge_taken;
+      length = 1 + trial / 4;
+      lag = trial % 4;
+      quiet = (trial + 1) % 4;
+      record[31:8] = 24'(random_word());
+      set_background(BACKGROUND_SLOTS);
+      axi_write(RECORD_BASE + 16'(8 * granule), record[31:0], 4'hF, OKAY);
+      wait_broadcast_idle();
+      set_background(BACKGROUND_IDLE);
+      for (int pipe = 0; pipe < PIPES; pipe++) old_header[pipe] = predict(pipe, lookup_of(granule, 0, 0));
+      first_error = errors;
+      record[7:0] = {2'(trial), 6'(profile)};
+      record[31:8] = ~record[31:8];
+      axi_write(RECORD_BASE + 16'(8 * granule), record[31:0], 4'hF, OKAY);
+      wait_sites_loaded();
+      present_status_read(id, edge_taken);
+      tick(lag);
+      core_rst_n_next = 0;
+      for (int pipe = 0; pipe < PIPES; pipe++) if (pipe != quiet) plan(pipe, idle_pointer(1));
+      tick(length);
+      core_rst_n_next = 1;
+      tick();
+
+      // the bench holds slots back while the core is in reset, so these are let through here
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (pipe == quiet) continue;
+        slot_safe[pipe] = 1;
+        plan(pipe, idle_pointer(1));
+      end
+      wait_for(id);
+      if (port_low_edge != edge_taken + lag) fail("bench error: the STATUS read was not taken where planned");
+      if (response_of[id] == OKAY && data_of[id][4:0] != 5'h0F)
+        fail($sformatf("STATUS %08h read in cycle %s of a %0d-cycle core reset, before the sites were cleared",
+                       data_of[id], cycle_name("r", 2 - lag), length));
+      if (response_of[id] != OKAY && lag > 0)
+        fail($sformatf("STATUS read in cycle %s answered %0d before the port reset, so its pending bits went unchecked",
+                       cycle_name("r", 2 - lag), response_of[id]));
+      tick(8);
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        new_header = predict(pipe, lookup_of(granule, 0, 0));
+        if ((new_header.data == old_header[pipe].data) != (pipe == quiet))
+          fail($sformatf("bench error: pipe %0d is not expected to %s the record write", pipe,
+                         pipe == quiet ? "lose" : "show"));
+      end
+      wait_rebuild();
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        for (int count = 0; count < 4; count++) plan(pipe, lookup_of(granule, count));
+      wait_headers_drained();
+      if (errors > first_error)
+        $display("note: %0d errors after the record write in the first cycle of a %0d-cycle reset, STATUS read in %s",
+                 errors - first_error, length, cycle_name("r", 2 - lag));
+    end
+  endtask
+
   task automatic run_axi_reset();
     int id;
     int read_id;
@@ -2534,6 +2712,7 @@ module quinag_encap_tb;
       "alloc_free": run_alloc_free();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
+      "reset_writes": run_reset_writes();
       "starved": run_starved();
       "vectors": run_vectors();
       "random": run_random();
