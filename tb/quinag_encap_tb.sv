@@ -2072,6 +2072,13 @@ module quinag_encap_tb;
     edge_taken = cycle + 2;
   endtask
 
+  task automatic write_to_every_pipe(logic [15:0] address, logic [31:0] data);
+    set_background(BACKGROUND_SLOTS);
+    axi_write(address, data, 4'hF, OKAY);
+    wait_broadcast_idle();
+    set_background(BACKGROUND_IDLE);
+  endtask
+
   // Table writes in the slots next to a core reset. A slot in the cycle before the reset delivers its
   // write, to a profile macro too. A slot in the first cycle of the reset hands the write to a partition
   // that drops it, so the site must keep it pending and send it in the first slot after the reset.
@@ -2084,15 +2091,17 @@ module quinag_encap_tb;
     header_t old_header [PIPES];
     header_t new_header;
     int first_error;
+    logic [31:0] masks [2];
     profile = 27;
     granule = 520;
+    masks = '{32'hA5A5_9669, 32'h0F0F_3C3C};
     start_up();
     wait_rebuild();
 
     // one profile and a four-granule record that uses it
     set_background(BACKGROUND_SLOTS);
     for (int lane = 0; lane < 64; lane++) selects[lane] = 6'((5 * lane) % 32);
-    load_profile(profile, make_profile(selects, 64'h0F0F_3C3C_A5A5_9669, 6'd63));
+    load_profile(profile, make_profile(selects, {masks[1], masks[0]}, 6'd63));
     for (int position = 0; position < 32; position++) record[8 * position +: 8] = 8'(11 * position + 3);
     record[7:0] = {2'b10, 6'(profile)};
     for (int step = 0; step < 4; step++) load_granule(granule + step, record[64 * step +: 64]);
@@ -2123,6 +2132,9 @@ module quinag_encap_tb;
                  cycle_name("s", 2 - lag));
     end
 
+    // Each trial first writes the words it uses to every pipe, so that a write lost in one trial
+    // shows in that trial alone.
+
     // profile mask words inverted, delivered by pipes 0 and 3 in the slot just before a reset of one to
     // three cycles, by pipe 1 two cycles before it and by pipe 2 three
     for (int trial = 0; trial < 6; trial++) begin
@@ -2133,14 +2145,13 @@ module quinag_encap_tb;
       logic [31:0] word;
       half = trial / 3;
       length = 1 + trial % 3;
-      address = PROFILE_BASE + 16'(64 * profile + 32 * half + 24);
-      word = random_word();
-      set_background(BACKGROUND_SLOTS);
-      axi_write(address, word, 4'hF, OKAY);
-      wait_broadcast_idle();
-      set_background(BACKGROUND_IDLE);
+      masks[half] = random_word();
+      for (int other = 0; other < 2; other++)
+        write_to_every_pipe(PROFILE_BASE + 16'(64 * profile + 32 * other + 24), masks[other]);
       first_error = errors;
-      word = ~word;
+      address = PROFILE_BASE + 16'(64 * profile + 32 * half + 24);
+      word = ~masks[half];
+      masks[half] = word;
       axi_write(address, word, 4'hF, OKAY);
       wait_sites_loaded();
       for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -2169,7 +2180,9 @@ module quinag_encap_tb;
 
     // record writes in a slot in the first cycle of a one- or two-cycle reset, sent again in the slot at
     // h+1, with a STATUS read in cycle r-1, r, r+1 or r+2
-    // One pipe gets no slot and loses the write when the port reset clears the sites.
+    // One pipe gets no slot and loses the write when the port reset clears the sites. Every lane is
+    // mapped, so that each byte of the write shows in the headers.
+    masks = '{'1, '1};
     for (int trial = 0; trial < 8; trial++) begin
       int length;
       int lag;
@@ -2180,10 +2193,9 @@ module quinag_encap_tb;
       lag = trial % 4;
       quiet = (trial + 1) % 4;
       record[31:8] = 24'(random_word());
-      set_background(BACKGROUND_SLOTS);
-      axi_write(RECORD_BASE + 16'(8 * granule), record[31:0], 4'hF, OKAY);
-      wait_broadcast_idle();
-      set_background(BACKGROUND_IDLE);
+      for (int half = 0; half < 2; half++)
+        write_to_every_pipe(PROFILE_BASE + 16'(64 * profile + 32 * half + 24), masks[half]);
+      write_to_every_pipe(RECORD_BASE + 16'(8 * granule), record[31:0]);
       for (int pipe = 0; pipe < PIPES; pipe++) old_header[pipe] = predict(pipe, lookup_of(granule, 0, 0));
       first_error = errors;
       record[7:0] = {2'(trial), 6'(profile)};
