@@ -49,21 +49,32 @@ synth-top:
 # The top's early check reads the partition's Liberty from pipe_views and
 # judges the paths into the partitions only when it is there. Views of the
 # placed partition are written for it here, so that the verdict does not
-# depend on what build/encap_pipe holds.
+# depend on what build/encap_pipe holds. The top's floorplan reads them too.
 CI_PIPE_VIEWS := $(CI_OUT)/$(PARTITION)-views
 
-early: place-partition synth-top
-	$(SIGNOFF) signoff/$(PARTITION).toml --early $(CI_PARTITION)/scan_stitch.odb -j $(CI_THREADS) --out $(CI_OUT)/$(PARTITION)-early
+.PHONY: pipe-views
+pipe-views: place-partition
 	for corner in slow fast typical; do \
 		CORNERS=$$corner EARLY_SOURCE=$(CI_PARTITION)/scan_stitch.odb EARLY_DIR=$(CI_PIPE_VIEWS) \
 		$(FLOW) LEVEL=$(PARTITION) OUT_DIR=$(CI_PARTITION) THREADS=$(CI_THREADS) run SCRIPT=flow/$(TOP)/early_views.tcl || exit 1; \
 	done
+
+early: place-partition synth-top pipe-views
+	$(SIGNOFF) signoff/$(PARTITION).toml --early $(CI_PARTITION)/scan_stitch.odb -j $(CI_THREADS) --out $(CI_OUT)/$(PARTITION)-early
 	$(SIGNOFF) signoff/$(TOP).toml --early $(CI_OUT)/$(TOP)/synth.v -D pipe_views=$(CI_PIPE_VIEWS) -j $(CI_THREADS) \
 		--out $(CI_OUT)/$(TOP)-early
 
-checks: place-partition
+# The top's floorplan and pins stages on the placed partition's abstract.
+# The early views carry no insertion delays, which only the clock tree stage
+# reads, so the stamps leave them out.
+CI_TOP := $(CI_OUT)/$(TOP)
+
+checks: place-partition synth-top pipe-views
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PARTITION) $(CI_PARTITION)/scan_stitch.odb \
 		--floorplan $(CI_PARTITION)/floorplan.odb --stage global
+	$(FLOW) LEVEL=$(TOP) OUT_DIR=$(CI_TOP) THREADS=$(CI_THREADS) PIPE_VIEWS=$(CI_PIPE_VIEWS) \
+		BLOCK_VIEWS="$(addprefix $(CI_PIPE_VIEWS)/$(PARTITION),.lef _slow.lib _fast.lib)" $(CI_TOP)/pins.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(TOP) $(CI_TOP)/pins.odb --stage pins
 
 test:
 	$(PYTHON) -m pytest -q tests

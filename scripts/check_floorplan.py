@@ -16,6 +16,10 @@ CHANNEL_MAX_UM = 12.0
 MONITOR_UM = 24.0
 MONITOR_HALO_UM = 2.0
 MONITOR_AT = 0.60
+SOUTH_STRIP_UM = 30.0
+NORTH_STRIP_UM = 50.0
+HEADER_PINS = 593
+PIN_LAYERS = {"north": {"M5"}, "south": {"M5"}, "west": {"M4", "M6"}}
 TOP_LAYER = {"encap_pipe": "M6", "quinag_encap": "M7"}
 CHAINS = {"encap_pipe": 4, "quinag_encap": 24}
 
@@ -99,20 +103,21 @@ def pin_places(block):
             continue
         boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
         if not boxes:
-            places[bterm.getName()] = ("none", 0)
+            places[bterm.getName()] = ("none", 0, "none")
             continue
         box = boxes[0]
         x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        layer = box.getTechLayer().getName()
         if box.yMax() >= die.yMax():
-            places[bterm.getName()] = ("north", x)
+            places[bterm.getName()] = ("north", x, layer)
         elif box.yMin() <= die.yMin():
-            places[bterm.getName()] = ("south", x)
+            places[bterm.getName()] = ("south", x, layer)
         elif box.xMin() <= die.xMin():
-            places[bterm.getName()] = ("west", y)
+            places[bterm.getName()] = ("west", y, layer)
         elif box.xMax() >= die.xMax():
-            places[bterm.getName()] = ("east", y)
+            places[bterm.getName()] = ("east", y, layer)
         else:
-            places[bterm.getName()] = ("inside", x)
+            places[bterm.getName()] = ("inside", x, layer)
     return places
 
 
@@ -137,7 +142,7 @@ def check_partition_pins(check, places):
     check.expect(not stray, f"no pin off the north and south edges ({', '.join(stray[:5]) or 'none'})")
 
 
-def check_top_pins(check, block, places, sites, keep_out_east):
+def check_top_pins(check, block, places, sites, keep_out):
     def side_of(name):
         if re.match(r"ptr\d_", name):
             return "north"
@@ -147,6 +152,10 @@ def check_top_pins(check, block, places, sites, keep_out_east):
 
     wrong = sorted(f"{name} ({place[0]})" for name, place in places.items() if place[0] != side_of(name))
     check.expect(not wrong, f"every signal pin on its edge ({len(wrong)} wrong{': ' + ', '.join(wrong[:5]) if wrong else ''})")
+    wrong = sorted(f"{name} ({place[2]})" for name, place in places.items()
+                   if place[0] in PIN_LAYERS and place[2] not in PIN_LAYERS[place[0]])
+    check.expect(not wrong, f"north and south pins on M5, west pins on M4 or M6 "
+                            f"({len(wrong)} wrong{': ' + ', '.join(wrong[:5]) if wrong else ''})")
 
     for prefix in ("ptr", "hdr"):
         for pipe, site in enumerate(sites):
@@ -155,11 +164,24 @@ def check_top_pins(check, block, places, sites, keep_out_east):
             inside = bool(group) and box.xMin() <= min(group) and max(group) <= box.xMax()
             check.expect(inside, f"{prefix}{pipe} pins within the span of {site.getName()} "
                                  f"({um(block, min(group)) if group else 0:.1f} to {um(block, max(group)) if group else 0:.1f} um)")
-        lanes = [places.get(f"{prefix}{pipe}_{'tag' if prefix == 'ptr' else 'data'}[0]", ("none", 0))[1] for pipe in range(4)]
+        lanes = [places.get(f"{prefix}{pipe}_{'tag' if prefix == 'ptr' else 'data'}[0]", ("none", 0, "none"))[1] for pipe in range(4)]
         check.expect(lanes == sorted(lanes), f"{prefix} groups in pipe order from west to east")
     pipe2 = [place[1] for name, place in places.items() if name.startswith("ptr2_")]
-    check.expect(bool(pipe2) and min(pipe2) > keep_out_east,
+    check.expect(bool(pipe2) and min(pipe2) > keep_out[1],
                  f"ptr2 pins east of the monitor keep-out ({um(block, min(pipe2)) if pipe2 else 0:.1f} um)")
+    blocked = sorted(name for name, place in places.items() if place[0] == "north" and keep_out[0] < place[1] < keep_out[1])
+    check.expect(not blocked, f"no pin in the monitor keep-out ({len(blocked)} found{': ' + ', '.join(blocked[:5]) if blocked else ''})")
+
+    # pin density
+    for pipe in range(4):
+        count = sum(1 for name in places if name.startswith(f"hdr{pipe}_"))
+        check.expect(count == HEADER_PINS, f"{count} hdr{pipe} pins ({HEADER_PINS} expected)")
+    for side in ("north", "south"):
+        offsets = sorted(place[1] for place in places.values() if place[0] == side)
+        gaps = [upper - lower for lower, upper in zip(offsets, offsets[1:])]
+        closest = um(block, min(gaps)) if gaps else 0.0
+        check.expect(closest >= 2 * PIN_PITCH_UM - 1e-6,
+                     f"a free M5 track between neighbouring {side} pins ({closest:.3f} um closest)")
 
     # west edge from north to south
     groups = [["core_clk"], ["axi_clk"], ["core_rst_n"], ["axi_rst_n"],
@@ -254,6 +276,13 @@ def check_top_floorplan(check, block):
     check.expect(bool(sites) and all(inst.getOrient() == "R0" for inst in sites), "every site places the partition unmirrored")
     west_to_east = sorted(sites, key=lambda inst: inst.getBBox().xMin())
     check.expect(west_to_east == sites, "sites in pipe order from west to east")
+    check.expect(len({inst.getBBox().yMin() for inst in sites}) == 1, "sites in one row")
+    row_bottom = min((inst.getBBox().yMin() for inst in sites), default=die.yMin())
+    row_top = max((inst.getBBox().yMax() for inst in sites), default=die.yMax())
+    south, north = um(block, row_bottom - die.yMin()), um(block, die.yMax() - row_top)
+    check.expect(south >= SOUTH_STRIP_UM and north >= NORTH_STRIP_UM,
+                 f"south strip {south:.2f} um and north strip {north:.2f} um "
+                 f"(at least {SOUTH_STRIP_UM:.0f} and {NORTH_STRIP_UM:.0f})")
     for west, east in zip(west_to_east, west_to_east[1:]):
         channel = um(block, east.getBBox().xMin() - west.getBBox().xMax())
         check.expect(0 < channel <= CHANNEL_MAX_UM, f"channel {west.getName()} to {east.getName()} {channel:.2f} um (at most {CHANNEL_MAX_UM})")
@@ -277,7 +306,7 @@ def check_top_floorplan(check, block):
     check.expect(not missing, f"routing blockages over the monitor on M1 to M7 (missing {', '.join(missing) or 'none'})")
     inside = [inst.getName() for inst in block.getInsts() if inst.isPlaced() and overlaps(inst.getBBox(), left, bottom, right, top)]
     check.expect(not inside, f"no instance inside the monitor keep-out ({len(inside)} found)")
-    return sites, right
+    return sites, (left, right)
 
 
 # threshold flavours
@@ -398,7 +427,7 @@ def main():
     parser.add_argument("placed")
     parser.add_argument("--floorplan")
     parser.add_argument("--settings")
-    parser.add_argument("--stage", choices=("global", "detailed"), default="detailed")
+    parser.add_argument("--stage", choices=("pins", "global", "detailed"), default="detailed")
     arguments = parser.parse_args()
     settings = Path(arguments.settings or f"flow/{arguments.level}.mk")
 
@@ -410,8 +439,14 @@ def main():
         return 1
     check.expect(block.getName() == arguments.level, f"the design is {arguments.level} ({block.getName()})")
 
-    unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
-    check.expect(not unplaced and block.getInsts(), f"every instance placed ({len(unplaced)} unplaced)")
+    placed = arguments.stage != "pins"
+    if placed:
+        unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+        check.expect(not unplaced and block.getInsts(), f"every instance placed ({len(unplaced)} unplaced)")
+    else:
+        unplaced = [inst.getName() for inst in block.getInsts() if inst.getMaster().isBlock() and not inst.isPlaced()]
+        check.expect(not unplaced and block.getInsts(), f"every macro placed ({len(unplaced)} unplaced)")
+        print("note  standard cells are not placed and chains not stitched at the pins stage, so neither is judged")
     check_layers(check, block, arguments.level, settings)
     check_outline(check, block, arguments.level)
     places = pin_places(block)
@@ -420,10 +455,11 @@ def main():
         check_partition_pins(check, places)
         check_partition_macros(check, block, arguments.stage == "detailed")
     else:
-        sites, keep_out_east = check_top_floorplan(check, block)
-        check_top_pins(check, block, places, sites, keep_out_east)
+        sites, keep_out = check_top_floorplan(check, block)
+        check_top_pins(check, block, places, sites, keep_out)
     check_slvt(check, block)
-    check_chains(check, block, arguments.level)
+    if placed:
+        check_chains(check, block, arguments.level)
 
     print(f"{len(check.failures)} failed")
     print("FLOORPLAN CHECK " + ("FAIL" if check.failures else "PASS"))

@@ -63,3 +63,31 @@ def test_bad_top_floorplan_fails(tmp_path):
     assert "pass  chain 9 passes through u_pipe2 chain 1 (enters at u_pipe2/scan_in[1], leaves to scan_out[9])" in output
     assert "pass  chain 23: 1 flops on axi_clk, ends at scan_out[23]" in output
     assert output.splitlines()[-1] == "FLOORPLAN CHECK FAIL"
+
+
+def test_bad_top_pins_fail(tmp_path):
+    database = tmp_path / "bad_top_pins.odb"
+    status, output = openroad_python(CASES / "bad_top_pins.py", database)
+    assert status == 0 and database.is_file(), output
+
+    status, output = openroad_python(ROOT / "scripts" / "check_floorplan.py", "quinag_encap", database, "--stage", "pins")
+    found = failures(output)
+    assert status == 1
+    assert "every macro placed (1 unplaced)" in found
+    assert "sites in one row" in found
+    assert "south strip 34.00 um and north strip 48.00 um (at least 30 and 50)" in found
+    assert "channel u_pipe1 to u_pipe2 13.00 um (at most 12.0)" in found
+    assert "north and south pins on M5, west pins on M4 or M6 (1 wrong: axi_clk (M5))" in found
+    assert "ptr2 pins east of the monitor keep-out (350.3 um)" in found
+    assert "no pin in the monitor keep-out (1 found: ptr2_valid)" in found
+    assert "1 hdr1 pins (593 expected)" in found
+    assert "a free M5 track between neighbouring south pins (0.048 um closest)" in found
+    assert "pass  routing blockages over the monitor on M1 to M7 (missing none)" in output
+    assert "pass  593 hdr0 pins (593 expected)" in output
+    assert not [line for line in found if line.startswith(("every instance", "chain"))]
+    assert output.splitlines()[-1] == "FLOORPLAN CHECK FAIL"
+
+    # the unplaced buffer fails only on a placed database
+    status, output = openroad_python(ROOT / "scripts" / "check_floorplan.py", "quinag_encap", database)
+    assert status == 1
+    assert "every instance placed (2 unplaced)" in failures(output)
