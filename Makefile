@@ -29,13 +29,15 @@ CI_PARTITION := $(CI_OUT)/$(PARTITION)
 
 ci: function place-partition early checks test
 
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 function: function-partition function-top
 
 function-partition:
-	$(SIGNOFF) signoff/$(PARTITION).toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_OUT)/$(PARTITION)-function
+	$(SIGNOFF) signoff/$(PARTITION).toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/$(PARTITION)-function
 
 function-top:
-	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_OUT)/$(TOP)-function
+	$(SIGNOFF) signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/$(TOP)-function
 
 # the partition through global placement and scan stitching, which stop on an
 # unconstrained endpoint, an unmatched constraint, an illegal macro or an
@@ -98,9 +100,9 @@ eco-tree:
 
 eco-function: eco-tree
 	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/test_model.py
-	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(PARTITION).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(PARTITION).toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) \
 		--out $(abspath $(ECO_OUT))/$(PARTITION)-function
-	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) \
 		--out $(abspath $(ECO_OUT))/$(TOP)-function
 
 eco-synth: eco-tree
