@@ -433,7 +433,7 @@ The ASAP7 platform and its fakeram macros are read from
 | `make handoff` | both levels and the fill-byte ECO to GDS and views, copied into build/handoff (the hand-off folder) with each level's SDC and the partition budgets |
 | `make -j4 signoff` | everything `make handoff` builds, and `signoff` at both levels for the baseline and the ECO with the project's own checks, each step as soon as the build that it reads is there; each step's log is in build/signoff-steps, and the target fails with the list of failed steps |
 | `make -j4 release` | after `make signoff`: `signoff run --release` at both levels for the baseline and the ECO, side by side, each in its own folder under build/release with its log; `RELEASE_RUNS` picks some; fails with the list of failed runs |
-| `make eco-function` | the fill-byte patch applied to a copy of the tree, with its bench and mutants |
+| `make eco-function` | the fill-byte patch applied to a copy of the tree, with its bench, coverage and mutants |
 | `make eco-partition` | the fill-byte ECO on the routed partition, its GDS and views |
 | `make eco-signoff` | the ECO partition's sign-off, run from the patched copy |
 | `make eco-top` | the top with the changed partition: the baseline's final database with the changed partition's abstract swapped in, hold repaired against flat timing, its GDS merged and its views timed again |
@@ -441,8 +441,10 @@ The ASAP7 platform and its fakeram macros are read from
 | `make flat-timing`, `make flat-timing-eco` | flat timing of both levels' netlists and SPEF, baseline or ECO build |
 | `make clock-groups` | the top's register groups against the sites' registers at SS and FF |
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` at both levels,
-the partition's flow through global placement, `signoff run --early` at both
-levels, the floorplan check and pytest. Every result goes to `build/`, which
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at
+both levels, the partition's flow through scan stitching, `signoff run
+--early` at both levels, the floorplan check and pytest. The floorplan check
+reads the placed partition and the top after its pins stage, which is run on
+the placed partition's views. Every result goes to `build/`, which
 may be a link to a cache folder. A stage runs again only when the content of
 its inputs or settings changes.
