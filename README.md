@@ -166,7 +166,14 @@ Open in release 1.0 (release 1.1's answer after each):
 release build's fourth ECO round of the top. At commit 373b4ea it passed
 from a fresh clone with an empty HOME and only the system directories on
 PATH (`env -i`), where it installed pytest and docutils from the
-distribution's packages: 18 min 17 s with `CI_JOBS=1` (99 tests).
+distribution's packages: 18 min 17 s with `CI_JOBS=1` (99 tests). At
+commit a4dc674 it passed the same way in 37 min 8 s (100 tests), where
+commit 386fb62 took 29 min 40 s, both beside other builds on the machine
+(load averages of 4 to 14). The function runs, now with coverage, took
+1,420 s against 963 s, and the top's floorplan and pins stages 30 s. An
+empty environment lacks /usr/local/bin, where the image keeps signoff,
+OpenROAD, Yosys and its Verilator, so `.ci/run` puts that folder first on
+PATH. Commit 386fb62 was timed with the folder put first by hand.
 
 ## Release 1.0
 
