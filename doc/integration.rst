@@ -6,9 +6,9 @@ Quinag-ENCAP is delivered as a hardened top level, ``quinag_encap``, which
 contains four placements of one hardened partition, ``encap_pipe``. The chip
 carries four copies of the top, each serving four egress pipes. The top sits
 between the lookup stage, which abuts its north edge, and the rewrite stage
-across the channel to its south. Its outline is about 583.8 x 265.1 um and the
-partition outline about 110.7 x 177.1 um, as derived in the specification,
-section Floorplan.
+across the channel to its south. The built top measures 582.336 x 264.600 um
+and the partition 110.592 x 176.040 um, on the placement grid nearest to the
+outlines that the specification derives in section Floorplan.
 
 Pins
 ----
@@ -342,7 +342,7 @@ The bump sites of each rail form a 50 um square grid over the whole top. VDD
 sites lie at x = 25 + 50i and y = 25 + 50j, and VSS sites at x = 50 + 50i and
 y = 50 + 50j (in um), for all whole i and j that keep the site inside the die.
 Each site is moved to the nearest M9 strap of the same rail. The
-583.8 x 265.1 um outline gives 60 VDD and 55 VSS sites. The flow writes the
+582.336 x 264.600 um outline gives 60 VDD and 55 VSS sites. The flow writes the
 coordinates from the die size of the built top, and the top's IR-drop run takes
 them as its power sources. The chip's bump map must put a bump of the same rail
 at each site.

@@ -66,3 +66,4 @@ release-1.1,quinag_encap,signoff (make signoff from an empty build folder),36.3,
 release-1.1,quinag_encap,ECO signoff (make signoff from an empty build folder),36.2,0.0,10.1,0,0,2807.6,fd70a9f (signoff run --release SIGNOFF PASS 30; figures equal to quinag_encap_eco-r5; subsystem goals PASS; build 6 h 2 min),1772
 encap_pipe-r11,encap_pipe,final (flow report),115.0,0.0,6.7,,0,,386fb62 (whole flow from synthesis at 8 threads; profile write enable without reset),632
 encap_pipe-r11,encap_pipe,signoff,103.6,0.0,10.0,0,0,3657.1,386fb62 (SIGNOFF PASS 28 with --record),632
+encap_pipe_eco-r3,encap_pipe,ECO signoff,104.2,0.0,10.0,0,0,3711.7,77797c3 on r11's routed partition (SIGNOFF PASS 28 with --record),636
