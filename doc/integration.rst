@@ -357,12 +357,10 @@ partition draws its own workload power at its M6 pins, and each SRAM counts
 Open items
 ----------
 
-These items are open at the hand-off, each with its best figure (run
-quinag_encap-r11, seventh ECO round, with partition run encap_pipe-r8, unless
-stated). None is a sign-off item: both levels pass ``signoff`` for the
-baseline (runs encap_pipe-r8 and quinag_encap-r11) and for the fill-byte ECO
-(runs encap_pipe_eco-r1 and quinag_encap_eco-r4), and signoff/pending is
-empty.
+The design is not signed off. On the RTL of commit 386fb62 the partition (run
+encap_pipe-r11) and its fill-byte ECO (run encap_pipe_eco-r3) pass
+``signoff``, while the top (run quinag_encap-r15) has no sign-off yet.
+signoff/pending holds the project's row ``project:view-hold``.
 
 .. list-table::
    :header-rows: 1
@@ -370,18 +368,16 @@ empty.
 
    * - Item
      - State
-   * - Release 1.0
-     - Made at commit 020302e (record runs/release-1.0.rst): one ``make -j4 signoff`` from an empty build folder rebuilt both levels, the baseline and the ECO, and passed every step; ``signoff run --release`` gave SIGNOFF PASS at both levels for the baseline and the ECO. Its recorded figures equal those of the incremental runs that these notes name, so the notes' figures stand for the release.
-   * - Hand-off SDC
-     - ``make handoff`` ran whole inside the release build (record runs/release-1.0.rst): all eight self-contained SDCs (two levels, two modes, baseline and ECO) were written and read back with worst slacks equal to the project's SDC at SS, TT and FF; the top's func SDC reads +9.050 ps setup at SS and +9.928 ps hold at FF.
+   * - Top on the current RTL
+     - Run quinag_encap-r15 is routed (38 router markers after its 20 passes, setup +11.9 ps at SS on the extracted wires) and in its ECO rounds, which repair hold. Its sign-off, flat timing, clock groups, scan shift, IR drop and the ECO top are still to run.
    * - Hold through the partition views
-     - The release 1.0 views (one late clock-to-output table an output) read hold on partition outputs up to 15.4 ps (baseline) and 138.7 ps (ECO) better than flat timing at FF. The views stage now writes early and late groups; on the release 1.0 layouts they read no output better than flat but 0.79 ps at SS for the ECO partition, and 18 to 31 paths a case, from outputs with a long inner wire, more than 2 ps worse (up to 6.7 ps). ``make view-hold`` fails on both; see Hold through the partition's timing views.
-   * - Release 1.1
-     - Made at commit fd70a9f (record runs/release-1.1.rst): one ``make -j4 signoff`` from an empty build folder, in 6 hours 2 minutes of one working session, rebuilt both levels, the baseline and the ECO, with the figures of runs encap_pipe-r10, encap_pipe_eco-r2, quinag_encap-r14 and quinag_encap_eco-r5, and each level's ``signoff run --release`` gave SIGNOFF PASS. ``make view-hold`` and ``make view-hold-eco`` failed in it, as signoff/pending lists (section Hold through the partition's timing views). ``make handoff`` ran whole inside it: all eight self-contained SDCs were written and read back with worst slacks equal to the project's SDC at SS, TT and FF.
+     - ``make view-hold`` fails on the last signed-off top (run quinag_encap-r14 with run encap_pipe-r10's views): 9 partition outputs read hold more than 2 ps worse through the views at FF (up to 5.26 ps at ``scan_out[9]``), and header outputs up to 1.25 ps better at SS (section Hold through the partition's timing views).
+   * - Releases
+     - Release 1.0 (commit 020302e) and release 1.1 (commit fd70a9f) were built from an empty build folder with ``make signoff``, on RTL before commit 386fb62. Release 1.1 is not signed off, because ``make view-hold`` and ``make view-hold-eco`` failed in it. ``make handoff`` ran whole inside it, and all eight self-contained SDCs read back with worst slacks equal to the project's SDC at SS, TT and FF. It has not run on the current layouts.
 
-The IR drop of the top is 1.23% at 117.46 mW against its 1.5% share, and the
-partition's 0.40% at 24.9 mW against its 1.0% share (runs quinag_encap-r11
-and encap_pipe-r8).
+The partition's IR drop is 0.49% at 24.7 mW against its 1.0% share (run
+encap_pipe-r11). The top's is 1.14% at 116.58 mW against its 1.5% share on
+run quinag_encap-r14. The top on the current RTL has no IR-drop figure yet.
 
 Deliverables
 ------------

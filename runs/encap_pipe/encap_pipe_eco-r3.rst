@@ -57,4 +57,4 @@ The IR drop of both r11 runs is 0.49% against 0.37% for r10 and eco-r2, with
 the same grid and nearly the same power, still under the partition's 1.0%
 share. The cause of the change was not examined.
 
-Worst-path excerpts: runs/encap_pipe/encap_pipe_eco-r3-*.txt.
+Worst-path excerpts: ``runs/encap_pipe/encap_pipe_eco-r3-*.txt``.

@@ -41,36 +41,29 @@ quinag_encap-r5):
 
 ## Targets and results
 
-The partition's figures come from run encap_pipe-r10 (commit 71338f5,
-`signoff run signoff/encap_pipe.toml --record`), where hold is repaired on the
-extracted wires only and with delay cells; the fill-byte ECO's from run
-encap_pipe_eco-r2, the ECO on r10's layout (views of commit 0123175,
-`make eco-signoff` with `--record`). The top's routed figures come
-from run quinag_encap-r14 (layout of commit bb23ca5, two ECO rounds,
-`make signoff-top` with `--record`, record
-runs/quinag_encap/quinag_encap-r14.rst): the clock built in the tree and
-global-route stages, with one balance of the pads on the extracted wires and
-one repair, on r10's partition views. The ECO top's come from run
-quinag_encap_eco-r5 (`make eco-top` on r14 with the ECO partition of run
-encap_pipe_eco-r2, and `make eco-top-signoff` with `--record`, commit
-bb23ca5). Figures in parentheses are release 1.0's (top run
-quinag_encap-r11, ECO top quinag_encap_eco-r3 and -r4; section Release 1.0).
-These are incremental runs; the release 1.1 build from an empty folder
-(commit fd70a9f, section Release 1.1) rebuilt all four levels with the
-same figures.
+The partition's figures come from run encap_pipe-r11 (commit 386fb62, the
+RTL that keeps table writes around a core reset, `make signoff-partition`
+with `--record`, record runs/encap_pipe/encap_pipe-r11.rst), and the
+fill-byte ECO's from run encap_pipe_eco-r3 on its layout (`make eco-signoff`
+with `--record`). The top's figures still come from run quinag_encap-r14
+(layout of commit bb23ca5, two ECO rounds, `make signoff-top` with
+`--record`) and the ECO top's from run quinag_encap_eco-r5, both on RTL
+before commit 386fb62 and on r10's partition views, because the top on the
+mended RTL (run quinag_encap-r15) is not signed off (section Status).
+Figures in parentheses are earlier runs' as named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 record per cycle per pipe | 1.0 (lowest of the four pipes) | bench `workload` |
 | Latency | fixed, at most 10 cycles | 7 cycles, minimum and maximum | bench `workload` |
-| Partition setup, SS, 1.0 ns | slack 0 or more | +70.6 ps, `first_bank[3]` to the address of `u_profile1` (r8: +83.5 ps, the same path) | encap_pipe-r10 |
-| Partition hold, FF | slack 0 or more | +5.8 ps, `profile_write_data[2]` to `hdr_data[470]` (r8: +11.7 ps, `profile_write_data[42]` to `hdr_data[174]`) | encap_pipe-r10 |
-| Partition cells | about 28,000 | 26,141 synthesized, 30,810 placed (682 hold cells; r8: 33,533 and 3,394) | encap_pipe-r10 |
-| Partition layers | M1 to M6 | signals on M2 to M6, power pins on M6, no DRC or router marker | encap_pipe-r10 |
-| Partition IR drop | 1.0% of the 2.5% | 0.37% at 24.7 mW | encap_pipe-r10 |
-| Partition port register skew | within 50 ps | 31.1 ps | encap_pipe-r10 |
-| ECO cell area | at most 1.03 times the baseline | 1.0149 (3,722.14 against 3,667.35 um2; release 1.0: 1.0142) | encap_pipe_eco-r2 |
-| ECO timing | slack 0 or more | setup +83.5 ps at SS, `core_rst_n` to `lookup_valid`; hold +10.3 ps at FF, `u_input.write_select[0]` to `u_profile0.we` (release 1.0: +140.1 ps, +11.2 ps) | encap_pipe_eco-r2 |
+| Partition setup, SS, 1.0 ns | slack 0 or more | +103.6 ps, `core_rst_n` to `u_input.write_valid` (r10: +70.6 ps, `first_bank[3]` to the address of `u_profile1`) | encap_pipe-r11 |
+| Partition hold, FF | slack 0 or more | +10.0 ps, `profile_write_data[153]` to `profile_write_data[237]` (r10: +5.8 ps, `profile_write_data[2]` to `hdr_data[470]`) | encap_pipe-r11 |
+| Partition cells | about 28,000 | 26,182 synthesized, 30,752 placed (632 hold cells; r10: 26,141, 30,810 and 682) | encap_pipe-r11 |
+| Partition layers | M1 to M6 | signals on M2 to M6, power pins on M6, no DRC or router marker | encap_pipe-r11 |
+| Partition IR drop | 1.0% of the 2.5% | 0.49% at 24.7 mW (r10: 0.37%) | encap_pipe-r11 |
+| Partition port register skew | within 50 ps | 17.9 ps at SS, 15.3 ps at TT, 13.3 ps at FF in func (r10: 31.1 ps) | encap_pipe-r11 |
+| ECO cell area | at most 1.03 times the baseline | 1.0121 (3,711.73 against 3,657.07 um2; eco-r2 on r10: 1.0149) | encap_pipe_eco-r3 |
+| ECO timing | slack 0 or more | setup +104.2 ps at SS, `core_rst_n` to `u_input.write_valid`; hold +10.0 ps at FF, `profile_write_data[153]` to `profile_write_data[237]` (eco-r2: +83.5 ps, +10.3 ps) | encap_pipe_eco-r3 |
 | SRAM clock advance | 70 to 120 ps at SS, 35 ps or more at FF | partition 81.6 to 96.2 ps at SS, 41.5 to 58.5 ps at FF; top 83.8 to 97.8 ps at SS, 92.3 to 98.5 ps at FF (r11: 86.8 to 96.1 and 81.9 to 90.2 ps) | encap_pipe-r8, quinag_encap-r14 |
 | SRAM power | 3 mW each | 3 mW each with `macro_mw` at both levels | encap_pipe-r8, quinag_encap-r11 |
 | SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r8, quinag_encap-r11 |
@@ -92,28 +85,25 @@ same figures.
 | ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +36.2 ps at SS, `queue_occupied` to the enable of `u_site3.u_data_gate.u_icg`; hold +10.1 ps at FF, `u_pipe2` to `hdr2_data[433]`; flat func at FF +10.3 ps hold (-1.6 ps before its repair), func at SS +36.2 ps setup, shift +11.0 ps hold at FF (r4: +9.2, +9.8, +4.1 ps) | quinag_encap_eco-r5, `make flat-timing-eco` |
 | ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 51 hold buffers added (r3: 268 cells); no router marker, DRC and LVS pass; IR drop 1.14% at 116.79 mW | quinag_encap_eco-r5 |
 | Subsystem hold cells and cell area (release 1.1 goals) | at most half of release 1.0's hold buffers, at most 0.97 times its cell area | baseline 4,449 hold cells (0.246 of 18,090), 17,471.75 um2 (0.951); ECO 4,516 (0.246 of 18,362), 17,696.13 um2 (0.951) | `make subsystem-goals` on encap_pipe-r10, quinag_encap-r14, encap_pipe_eco-r2, quinag_encap_eco-r5 |
-| Sign-off | SIGNOFF PASS at every level | partition PASS, 28 checks; ECO partition PASS, 28 checks; top PASS, 29 checks; ECO top PASS, 29 checks; `--release` PASS at all four on these layouts (29, 29, 30, 30 passed) and in release 1.0 | encap_pipe-r10, encap_pipe_eco-r2, quinag_encap-r14, quinag_encap_eco-r5, release-1.0 |
+| Sign-off | SIGNOFF PASS at every level, and every check of the project's own passing | not signed off. On the mended RTL the partition passes (28 checks) and the ECO partition passes (28 checks); the top and the ECO top have no sign-off. Release 1.1 is not signed off: `make view-hold` fails in it, and its RTL loses table writes around a core reset | encap_pipe-r11, encap_pipe_eco-r3, quinag_encap-r15, release-1.1 |
 
 ## Status
+
+The design is not signed off. Commit 386fb62 mended two RTL faults that lost
+table writes around a core reset (a profile write in the slot before the
+reset, and a write in a slot in its first cycle) and gave the crossing paths
+between `axi_clk` and `core_clk` a 20 ps clock pin offset, so every layout
+before it is stale. On the mended RTL the partition (run encap_pipe-r11) and
+its fill-byte ECO (run encap_pipe_eco-r3) give SIGNOFF PASS. The top on it
+(run quinag_encap-r15) is routed and in its ECO rounds, and it has no sign-off, no flat timing
+and none of the project's own checks yet. Release 1.1 (commit fd70a9f) is not
+signed off either: its RTL has both faults, and `make view-hold`, one of the
+project's own checks, fails in it (signoff/pending, row `project:view-hold`).
 
 Release 1.0 is made, at commit 020302e, from one `make signoff` in a clean
 checkout with an empty build folder (section Release 1.0). Release 1.1 is
 made at commit fd70a9f in the same way, in one working session (section
-Release 1.1): the partition of run encap_pipe-r10, its fill-byte ECO (run
-encap_pipe_eco-r2), the top of run quinag_encap-r14 and its ECO top (run
-quinag_encap_eco-r5) were signed off in incremental runs (SIGNOFF PASS with
-`--record`), stand in the table of targets, and the release build rebuilt
-them with the same figures and SIGNOFF PASS with the release bars. For
-release 1.0, both levels passed `signoff` whole, for the baseline and for
-the fill-byte ECO: the partition in run encap_pipe-r8, the top in run
-quinag_encap-r11 (seventh ECO round, layout of commit 271f478), the ECO
-partition in run encap_pipe_eco-r1 and the ECO top in run
-quinag_encap_eco-r4. The project's own checks pass on the r14 build:
-`make flat-timing` at all four sites in both modes at SS and FF,
-`make clock-groups`, `make scan-shift`, `make floorplan-checks`,
-`make fourstate`, `make flat-timing-eco` and `make subsystem-goals`;
-`make view-hold` and `make view-hold-eco` fail, and signoff/pending lists
-that as the project's row `project:view-hold`.
+Release 1.1).
 
 The top's run r11 keeps the route stage of r10 and sets the clock again on
 the extracted wires in the ECO stage, in rounds (flow/quinag_encap/eco.tcl,
