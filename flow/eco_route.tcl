@@ -2,24 +2,23 @@
 # point (DRT-1231), on a net that was not touched (runs encap_pipe-r9 and
 # quinag_encap-r12). Four tries at most.
 #
-# On a cell's pin, the cell has the wires of all its nets removed and the
-# route runs again in the same session. That retry routed clean on runs
-# encap_pipe-r9, encap_pipe-r10 and quinag_encap-r12, and the partition's
-# signed-off ECO stage (run encap_pipe-r10) was written with it.
-#
-# On a partition or macro pin only the nets of that block's pins within
-# 2 um a try are removed (on run quinag_encap-r14 the whole partition's 888
-# nets had been removed for one pin), and the route starts again in a new
-# session. The router keeps its own copy of the design from one call to the
-# next in a session, so a route run again in the session that stopped
-# starts from the stopped try's half-routed state: on run quinag_encap-r14
-# such a second route held at 459 markers for 15 passes, while the same
-# round with the same 11 nets removed ahead of its first route read 1,648,
-# 282, 209 and 68 markers in its first 4 passes. The nets are added as one
-# line to the file ROUTE_CLEAR and the session exits with status 3; the
-# stage's rule in flow/flow.mk deletes that file before the first session
-# and starts the session again on status 3. Each session removes the wires
-# of every net in the file just ahead of its first route.
+# On a cell's pin every signal net of the cell is listed. On a partition or
+# macro pin only the nets of that block's pins within 2 um a try are listed
+# (on run quinag_encap-r14 the whole partition's 888 nets had been removed
+# for one pin). The route then starts again in a new session. The router
+# keeps its own copy of the design from one call to the next in a session,
+# so a route run again in the session that stopped starts from the stopped
+# try's half-routed state. On run quinag_encap-r14 such a second route held
+# at 459 markers for 15 passes, while the same round with the same 11 nets
+# removed ahead of its first route read 1,648, 282, 209 and 68 markers in its
+# first 4 passes. On run quinag_encap-r15 a third route in one session, after
+# stops on two register pins, held between 1,622 and 1,684 markers for 9
+# passes.
+# The nets are added as one line to the file ROUTE_CLEAR and the session
+# exits with status 3. The stage's rule in flow/flow.mk deletes that file
+# before the first session and starts the session again on status 3. Each
+# session removes the wires of every net in the file just ahead of its first
+# route.
 proc eco_detailed_route {drc_report} {
   if {![info exists ::env(ROUTE_CLEAR)] || $::env(ROUTE_CLEAR) eq ""} {
     error "eco route: ROUTE_CLEAR names no file (set by the stage's rule in flow/flow.mk)"
@@ -58,16 +57,6 @@ proc eco_detailed_route {drc_report} {
       error "DRT-1231 names $name, which is no instance"
     }
     set iterms [$inst getITerms]
-    if {![[$inst getMaster] isBlock]} {
-      foreach iterm $iterms {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        puts "eco route: wires of [$net getName] removed for $name"
-      }
-      continue
-    }
-
     set failing [$inst findITerm $pin]
     if {$failing eq "NULL"} {
       error "DRT-1231 names pin $pin, which $name does not have"
@@ -77,7 +66,7 @@ proc eco_detailed_route {drc_report} {
     set names {}
     foreach iterm $iterms {
       lassign [$iterm getAvgXY] found other_x other_y
-      if {!$found || abs($other_x - $x) + abs($other_y - $y) > $reach} continue
+      if {[[$inst getMaster] isBlock] && (!$found || abs($other_x - $x) + abs($other_y - $y) > $reach)} continue
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       lappend names [$net getName]

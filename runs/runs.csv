@@ -67,3 +67,6 @@ release-1.1,quinag_encap,ECO signoff (make signoff from an empty build folder),3
 encap_pipe-r11,encap_pipe,final (flow report),115.0,0.0,6.7,,0,,386fb62 (whole flow from synthesis at 8 threads; profile write enable without reset),632
 encap_pipe-r11,encap_pipe,signoff,103.6,0.0,10.0,0,0,3657.1,386fb62 (SIGNOFF PASS 28 with --record),632
 encap_pipe_eco-r3,encap_pipe,ECO signoff,104.2,0.0,10.0,0,0,3711.7,77797c3 on r11's routed partition (SIGNOFF PASS 28 with --record),636
+quinag_encap-r15,quinag_encap,global_route,-37.2,-37.8,-4.5,,,,386fb62 (whole top flow on encap_pipe-r11's views; -160.4 ps before the repair; queue_occupied to u_profile_shadow1 enable),
+quinag_encap-r15,quinag_encap,route (extracted),11.9,0.0,-37.2,,38,,386fb62 (route on 12 threads 118 min; hold -43.0 ps at SS; read_data to s_axi_rdata with 28 ps hold uncertainty),
+quinag_encap-r15,quinag_encap,eco round 1 (stopped),,,,,1622,,386fb62 (router stops on hdr2_data[169]/SE and u_axi_port.write_data[5]/D; third route in one session held at 1622 to 1684 markers for 9 passes; stopped),

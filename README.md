@@ -30,7 +30,9 @@ runs/runs.csv.
 ## RTL freeze
 
 The RTL is frozen at commit b21c0d3. A later change of rtl/ needs a reason
-from a report, a review or a failing test, named in its commit. The outlines
+from a report, a review or a failing test, named in its commit. Commit
+386fb62 is such a change: two table writes lost around a core reset, which
+the bench run `reset_writes` shows on the RTL before it. The outlines
 that the frozen RTL gives, as measured by `signoff` (runs encap_pipe-r7 and
 quinag_encap-r5):
 
