@@ -369,7 +369,7 @@ signoff/pending holds the project's row ``project:view-hold``.
    * - Item
      - State
    * - Top on the current RTL
-     - Run quinag_encap-r15 is routed (38 router markers after its 20 passes, setup +11.9 ps at SS on the extracted wires) and in its ECO rounds, which repair hold. Its sign-off, flat timing, clock groups, scan shift, IR drop and the ECO top are still to run.
+     - Run quinag_encap-r15 is routed (38 router markers after its 20 passes, setup +11.9 ps at SS and hold -37.2 ps at FF on the extracted wires), and its first ECO round, which repairs hold, was stopped on a router stall and started again. Its sign-off, flat timing, clock groups, scan shift, IR drop and the ECO top are still to run.
    * - Hold through the partition views
      - ``make view-hold`` fails on the last signed-off top (run quinag_encap-r14 with run encap_pipe-r10's views): 9 partition outputs read hold more than 2 ps worse through the views at FF (up to 5.26 ps at ``scan_out[9]``), and header outputs up to 1.25 ps better at SS (section Hold through the partition's timing views).
    * - Releases

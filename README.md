@@ -97,10 +97,15 @@ reset, and a write in a slot in its first cycle) and gave the crossing paths
 between `axi_clk` and `core_clk` a 20 ps clock pin offset, so every layout
 before it is stale. On the mended RTL the partition (run encap_pipe-r11) and
 its fill-byte ECO (run encap_pipe_eco-r3) give SIGNOFF PASS. The top on it
-(run quinag_encap-r15) is routed and in its ECO rounds, and it has no sign-off, no flat timing
-and none of the project's own checks yet. Release 1.1 (commit fd70a9f) is not
-signed off either: its RTL has both faults, and `make view-hold`, one of the
-project's own checks, fails in it (signoff/pending, row `project:view-hold`).
+(run quinag_encap-r15) is routed, and its first ECO round was stopped on a
+router stall and started again with a flow change (commit 45a01ee). It has no
+sign-off, no flat timing and none of the project's own checks yet, and the
+ECO top has not been built on it. Commit 45a01ee also changed an input of the
+partition's ECO stages, which will therefore run again at the next `make`.
+They met no router stop, so the same databases are expected, which has not
+been shown. Release 1.1 (commit fd70a9f) is not signed off either: its RTL
+has both faults, and `make view-hold`, one of the project's own checks, fails
+in it (signoff/pending, row `project:view-hold`).
 
 Release 1.0 is made, at commit 020302e, from one `make signoff` in a clean
 checkout with an empty build folder (section Release 1.0). Release 1.1 is
