@@ -70,3 +70,6 @@ encap_pipe_eco-r3,encap_pipe,ECO signoff,104.2,0.0,10.0,0,0,3711.7,77797c3 on r1
 quinag_encap-r15,quinag_encap,global_route,-37.2,-37.8,-4.5,,,,386fb62 (whole top flow on encap_pipe-r11's views; -160.4 ps before the repair; queue_occupied to u_profile_shadow1 enable),
 quinag_encap-r15,quinag_encap,route (extracted),11.9,0.0,-37.2,,38,,386fb62 (route on 12 threads 118 min; hold -43.0 ps at SS; read_data to s_axi_rdata with 28 ps hold uncertainty),
 quinag_encap-r15,quinag_encap,eco round 1 (stopped),,,,,1622,,386fb62 (router stops on hdr2_data[169]/SE and u_axi_port.write_data[5]/D; third route in one session held at 1622 to 1684 markers for 9 passes; stopped),
+quinag_encap-r15,quinag_encap,eco round 1 (run again in three sessions),29.2,0.0,2.3,,0,,cae2752 (208 cells; stops on hdr2_data[169]/SE and u_axi_port.write_data[5]/D each listed 5 nets for a new session; third session 0 markers after 51 passes; flat hold +3.2 ps at FF),
+quinag_encap-r15,quinag_encap,final (eco round 2),29.9,0.0,7.5,0,0,,cae2752 (157 hold and 4 slew buffers and 2 split drivers; router 0 markers after 6 passes),
+quinag_encap-r15,quinag_encap,signoff (make signoff-top with --record),29.9,0.0,7.5,0,0,2826.9,cae2752 (SIGNOFF PASS 29; power 116.52 mW; IR drop 1.14%; flat timing clock-groups floorplan-checks scan-shift fourstate PASS; view-hold FAIL as pending lists),1559

@@ -74,10 +74,104 @@ route. The round was started again with that change at 08:45 UTC. It made
 the same 208 changes and stopped again on ``hdr2_data[169]`` (SE) after its
 first pass (2,191 markers), listing the register's 5 nets. The second session
 removed their wires ahead of its route and was in its first pass at 09:12 UTC
-(1,614 markers at 80%), when the working session ended. No later figure of
-this run exists.
+(1,614 markers at 80%), when the working session ended.
 
-Not run on this layout yet: ECO round 2, the final stage and views, the
-top's sign-off, the ECO top and its sign-off, ``make flat-timing``,
-``make clock-groups``, ``make scan-shift``, ``make floorplan-checks``,
-``make view-hold``, ``make subsystem-goals`` and ``make handoff``.
+The round was run again from its start in the next working session, at the
+same commit (cae2752) and thread count (times of day UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round, session
+     - Time
+     - Router markers by pass
+   * - 1, first
+     - 09:25 to 09:41
+     - 2,191, then a stop on ``hdr2_data[169]`` (SE); its 5 nets listed
+   * - 1, second
+     - 09:41 to 10:04
+     - 2,217, 344, then a stop on ``u_axi_port.write_data[5]`` (D); its 5 nets listed
+   * - 1, third (both lists removed ahead of the route)
+     - 10:04 to 11:05
+     - 2,235, 347, 307, 152, 125, 86, then 78 to 1 over 43 passes, 0 after 51 passes
+   * - 2 (hold also against flat timing)
+     - 11:05 to 11:36
+     - 392, 60, 56, 12, 12, 0 (6 passes)
+
+The first round made the same 208 changes in each session. On its extracted
+wires, before round 2: setup +29.2 ps at SS, hold +27.8 ps at SS and +2.3 ps
+at FF; flat timing read hold +3.2 ps at FF (``u_pipe2``), and no register
+4.0 ps or more worse than the view-based timing. Round 2 added 157 hold
+buffers, 4 buffers for slew and 2 split drivers (163 cells, 325 nets routed
+again). The final stage (11:36 to 11:41) reads setup +29.9 ps at SS and hold
++29.2 ps at SS and +7.5 ps at FF, with 19,325 cells. Views 11:41 to 11:44.
+
+Sign-off and checks
+-------------------
+
+``make signoff-top`` with ``--record`` (11:47 to 12:53 UTC, 4 cores, beside
+the ECO top's build; commit cae2752): SIGNOFF PASS, 29 checks passed (not
+applicable: frozen, antenna, rebuilt, faults, record). Figures beside run
+r14, the last top signed off on the earlier RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r14
+     - r15
+   * - Setup, func, SS
+     - +36.3 ps, ``queue_occupied`` to the enable of ``u_site3.u_data_gate.u_icg``
+     - +29.9 ps, ``queue_occupied`` to ``ce_in`` of ``u_profile_shadow1`` (``axi_clk``: +243.1 ps)
+   * - Setup, shift, SS
+     - +3,823.1 ps
+     - +3,868.0 ps, ``scan_in[22]`` to ``pipe3_ptr_tag[14]``
+   * - Hold, FF, both modes
+     - +9.2 ps, ``command_data[6]`` to ``queue_row[38]``
+     - +7.5 ps, ``read_done`` (``core_clk``) to ``s_axi_rdata[25]`` (``axi_clk``), with the 28 ps hold uncertainty of the crossing; ``core_clk`` alone +9.7 ps (``ptr0_addr[4]`` to ``pipe0_ptr_addr[4]``); +29.2 ps at SS
+   * - Hold cells (``make hold-buffers``)
+     - 1,721
+     - 1,559: 1,042 between the sites' header outputs and the header registers (232, 278, 301, 231 by site), 241 on input port paths, 111 on AXI port paths, 141 register to register, 24 scan hops
+   * - Placed cells, cell area
+     - 19,130, 2,802.3 um2
+     - 19,326, 2,826.9 um2
+   * - Power, IR drop
+     - 116.58 mW, 1.14%
+     - 116.52 mW, 1.14% (VSS at ``u_slab_table``; VDD 0.98%)
+   * - Port register skew, func, ``core_clk``
+     - 11.7 ps at SS, 12.1 ps at TT, 19.7 ps at FF
+     - 9.7 ps at SS, 12.1 ps at TT, 20.2 ps at FF (``axi_clk``: 2.6 ps)
+   * - Clock slew at TT
+     - 31.9 ps
+     - 36.8 ps
+   * - Worst data slew at SS
+     - 0.316 ns at ``_12171_/A``
+     - 0.316 ns at ``_09378_/Y`` (limit 0.32 ns)
+   * - SRAM clock advance
+     - 83.8 to 97.8 ps at SS, 92.3 to 98.5 ps at FF
+     - 86.2 to 94.1 ps at SS, 91.7 to 96.8 ps at FF
+
+The project's checks on the same layout, commit cae2752:
+
+- ``make flat-timing`` (with run encap_pipe-r11): PASS at all four sites;
+  func at SS setup +29.9 ps, hold +29.2 ps; func at FF hold +6.8 ps, setup
+  +222.0 ps; shift hold +7.5 ps at FF and +33.1 ps at SS
+  (quinag_encap-r15-flat.txt).
+- ``make clock-groups``: PASS, all 34 groups within 16.0 ps of the sites at
+  SS (``west_gated``) and 15.3 ps at FF (``north_u_pipe3_plain``);
+  ``west_plain`` -9.3 ps at SS and +7.5 ps at FF
+  (quinag_encap-r15-clock-groups.txt).
+- ``make floorplan-checks`` (with the top checks that CI runs on its
+  floorplan, here on the routed top for the first time), ``make
+  scan-shift`` and ``make fourstate``: PASS.
+- ``make view-hold``: FAIL, as listed in signoff/pending. At FF, 18 partition
+  outputs read hold more than 2 ps worse through the views: the four
+  ``hdr_valid`` outputs into the header valid registers (11.9 to 13.3 ps) and
+  into the header clock gates' enables (7.4 to 8.4 ps), and 10 ``scan_out``
+  (up to 4.70 ps); none reads better by more than 0.05 ps. At SS, 485 header
+  outputs read better, up to 1.32 ps (``hdr3_data[292]``), and 9 worse by more
+  than 2 ps (the eight ``hdr_valid`` paths, up to 7.97 ps, and
+  ``scan_out[5]``). The ``hdr_valid`` port of run encap_pipe-r11's views has
+  a slew of 108 ps at FF at the smallest load; why its early arrival lies
+  that far before the flat one has not been examined.
+
