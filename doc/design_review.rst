@@ -103,7 +103,7 @@ each fix. Every testbench run named there passes on the RTL.
    * - E1
      - Hold timed through the partition's timing view. The view holds one clock-to-output table an output, from the late path, so the top read ``hdr_data[37]`` hold 15.4 ps better than flat timing at FF, and the ECO partition's header outputs up to 138.7 ps better.
      - high
-     - The views stage adds an early group to each output and derates the inputs' hold margins (see E7 for its tables). ``make view-hold`` compares hold through the views with flat timing at every partition output. Open: with run encap_pipe-r10's views in release 1.0's tops, 8 ``scan_out`` paths read more than 2 ps worse at FF (up to 4.2 ps), and at SS 192 paths (560 for the ECO) read up to 1.15 ps (1.28 ps) better. In run quinag_encap-r14's top, 9 outputs read more than 2 ps worse at FF (8 ``scan_out``, up to 5.26 ps at ``scan_out[9]``, and ``hdr0_tag[1]``, 2.44 ps), and at SS 386 header outputs read up to 1.25 ps better (898 and 1.38 ps in the ECO top quinag_encap_eco-r5). The item stands in signoff/pending as the project's row ``project:view-hold``.
+     - The views stage adds an early group to each output and derates the inputs' hold margins (see E7 for its tables). ``make view-hold`` compares hold through the views with flat timing at every partition output. Open: with run encap_pipe-r10's views in release 1.0's tops, 8 ``scan_out`` paths read more than 2 ps worse at FF (up to 4.2 ps), and at SS 192 paths (560 for the ECO) read up to 1.15 ps (1.28 ps) better. In run quinag_encap-r14's top, 9 outputs read more than 2 ps worse at FF (8 ``scan_out``, up to 5.26 ps at ``scan_out[9]``, and ``hdr0_tag[1]``, 2.44 ps), and at SS 386 header outputs read up to 1.25 ps better (898 and 1.38 ps in the ECO top quinag_encap_eco-r5). With run encap_pipe-r11's views in run quinag_encap-r15's top, 18 outputs read more than 2 ps worse at FF (the four ``hdr_valid`` outputs into the header valid registers, up to 13.30 ps, and into the header clock gates, up to 8.4 ps, and 10 ``scan_out``, up to 4.70 ps), and at SS 485 header outputs read up to 1.32 ps better (1,063 and 1.52 ps in the ECO top quinag_encap_eco-r6, which also reads ``hdr1_data[292]`` 0.09 ps better at FF). The item stands in signoff/pending as the project's row ``project:view-hold``.
      - tests/test_view_hold.py (the late-only view fails); ``make view-hold`` (doc/integration.rst, section Hold through the partition's timing views)
    * - E2
      - The partition's global-route stage repaired hold to 22 ps, the routed 10 ps plus a 12 ps guard for the move to the extracted wires, and added 1,846 buffers on endpoints already at +7.5 ps. The move has no bias (-0.7 ps median at FF), only spread.
@@ -148,8 +148,8 @@ each fix. Every testbench run named there passes on the RTL.
    * - E10
      - The router of an ECO round stopped on a partition pin without access point (DRT-1231, ``u_pipe3/wr_data[248]``, run quinag_encap-r14), on a net that the round had not changed. The retry, written for a cell, removed the wires of every net of the partition (888) and the router then held at 464 to 477 markers for 13 passes. A buffer split halfway to a partition input also stood over the partition's pin row. With 11 nets removed, the retry still held at 459 markers for 15 passes: the router keeps its own copy of the design from one call to the next in a session, so the second route started from the stopped try's half-routed state.
      - medium
-     - A stop on a partition or macro pin lists the nets of that block's pins within 2 um a try, and the route starts again in a new session, which removes their wires ahead of its first route (flow/eco_route.tcl; the stage rule runs the session again on exit status 3). A cell's stop keeps the in-session retry. New cells of an ECO round keep 3 um from every partition and macro.
-     - run quinag_encap-r14, first ECO round: the first session stopped on ``u_pipe3/wr_data[248]`` after 17 minutes and listed 11 nets; the second routed clean, 0 markers after 35 passes (1,600, 271, 207 and 67 after the first four; 72 minutes of route), and run r14 was signed off. The partition's ECO stage, whose router stops on a cell pin, wrote run encap_pipe-r10's database byte for byte with the new script, and the ECO partition's (run encap_pipe_eco-r2) as well
+     - A stop on a partition or macro pin lists the nets of that block's pins within 2 um a try, and the route starts again in a new session, which removes their wires ahead of its first route (flow/eco_route.tcl; the stage rule runs the session again on exit status 3). A stop on a cell's pin lists every signal net of the cell in the same way (commit 45a01ee): on run quinag_encap-r15 the in-session retry after stops on two register pins held at 1,622 to 1,684 markers for 9 passes. New cells of an ECO round keep 3 um from every partition and macro.
+     - run quinag_encap-r14, first ECO round: the first session stopped on ``u_pipe3/wr_data[248]`` after 17 minutes and listed 11 nets; the second routed clean, 0 markers after 35 passes (1,600, 271, 207 and 67 after the first four; 72 minutes of route), and run r14 was signed off. The partition's ECO stage, whose router stops on a cell pin, wrote run encap_pipe-r10's database byte for byte with the new script, and the ECO partition's (run encap_pipe_eco-r2) as well. Run quinag_encap-r15, first ECO round with commit 45a01ee: stops on ``hdr2_data[169]`` (SE) and ``u_axi_port.write_data[5]`` (D) each listed 5 nets for a new session, and the third session routed to 0 markers after 51 passes (2,235, 347, 307 and 152 after the first four); run r15 was signed off. The partition's and the ECO partition's ECO stages (runs encap_pipe-r11 and encap_pipe_eco-r3), run again with that script, wrote the same databases, GDS and views byte for byte
 
 The first review also checked cases that hold as specified: record wrap
 (granule 1022 with four granules and granule 1023 with one), slot writes

@@ -74,19 +74,19 @@ Clock latency at the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's timing views carry the insertion delay of its latest register
-from the ``core_clk`` pin (``max_clock_tree_path``): 262.4 ps at SS, 197.2 ps
-at TT and 160.7 ps at FF in run encap_pipe-r10 (r9: 258.4, 194.1 and 158.0
-ps; r8: 259.4, 194.6 and 158.4 ps). The views stage also writes the mean
+from the ``core_clk`` pin (``max_clock_tree_path``): 249.0 ps at SS, 189.0 ps
+at TT and 154.6 ps at FF in run encap_pipe-r11 (r10: 262.4, 197.2 and 160.7
+ps). The views stage also writes the mean
 insertion delay of the partition's registers beside each view
-(``encap_pipe_<corner>.insertion``): 232.5 ps at SS, 175.1 ps at TT and
-142.4 ps at FF in run encap_pipe-r10 (r9: 229.2, 172.4 and 140.1 ps; r8:
-229.9 ps at SS and 140.5 ps at FF). The top balances its register groups against the pin
+(``encap_pipe_<corner>.insertion``): 224.8 ps at SS, 169.1 ps at TT and
+137.4 ps at FF in run encap_pipe-r11 (r10: 232.5, 175.1 and 142.4 ps). The top balances its register groups against the pin
 arrival plus that mean. In release 1.0 it used the latest register, so its
 header registers sat 16 to 25 ps after the sites' register mean at FF. The
-top of run quinag_encap-r14 (commit bb23ca5, final stage, extracted wires;
+top of run quinag_encap-r15 (commit cae2752, final stage, extracted wires;
 ``make clock-groups``, which prints them) delivers ``core_clk`` to the four
-partition pins at 456.3, 459.2, 463.8 and 465.8 ps at SS and 288.8, 292.9,
-287.5 and 288.4 ps at FF (``u_pipe0`` to ``u_pipe3``). The release 1.0 top's
+partition pins at 471.2, 467.5, 466.1 and 480.2 ps at SS and 300.9, 297.9,
+289.5 and 296.8 ps at FF (``u_pipe0`` to ``u_pipe3``; r14: 456.3 to 465.8 ps
+at SS and 287.5 to 292.9 ps at FF). The release 1.0 top's
 tree delivered it at 416.4 to 426.8 ps at SS and 261.6 to 272.6 ps at FF (run
 quinag_encap-r11, fifth ECO round; not measured again after the sixth and
 seventh). The top's register groups lie within 20 ps of
@@ -232,9 +232,10 @@ slack of every path that starts at a partition output (func mode, SS and FF,
 all four sites, 2,392 paths a case). It fails where a view reads more than
 0.05 ps better or more than 2 ps worse than flat. Each row below is one
 ``make view-hold`` (or its ECO form) on the release 1.0 top and ECO top
-(run quinag_encap-r11 and its ECO), with the partition named, and the last
-four on run quinag_encap-r14 and its ECO top quinag_encap_eco-r5 (commit
-bb23ca5):
+(run quinag_encap-r11 and its ECO), with the partition named, then four on
+run quinag_encap-r14 and its ECO top quinag_encap_eco-r5 (commit bb23ca5),
+and the last four on run quinag_encap-r15 and its ECO top
+quinag_encap_eco-r6 (commit cae2752):
 
 .. list-table::
    :header-rows: 1
@@ -314,21 +315,46 @@ bb23ca5):
      - 2.10 ps (``scan_out[9]``)
      - 898
      - 1
+   * - r11, anchored views, in top r15, FF
+     - none (+0.03 ps, ``hdr1_data[292]``)
+     - 13.30 ps (``hdr_valid`` of ``u_pipe2`` into ``hdr2_valid``)
+     - 0
+     - 18: the 4 ``hdr_valid`` into the header valid registers (11.9 to 13.3 ps) and into the header clock gates (7.4 to 8.4 ps), and 10 ``scan_out`` (up to 4.70 ps)
+   * - r11, anchored views, in top r15, SS
+     - 1.32 ps (``hdr3_data[292]``)
+     - 7.97 ps (``hdr_valid`` of ``u_pipe2`` into the enable of ``u_header2``'s clock gate)
+     - 485
+     - 9: the 8 ``hdr_valid`` paths and ``scan_out[5]``
+   * - ECO of r11 (eco-r3), anchored views, in ECO top r6, FF
+     - 0.09 ps (``hdr1_data[292]``)
+     - 11.39 ps (``hdr_valid`` of ``u_pipe0``)
+     - 1
+     - 17: the 8 ``hdr_valid`` paths, 8 ``scan_out`` and ``hdr0_tag[1]``
+   * - ECO of r11 (eco-r3), anchored views, in ECO top r6, SS
+     - 1.52 ps (``hdr3_data[183]``)
+     - 7.11 ps (``hdr_valid`` of ``u_pipe2``)
+     - 1,063
+     - 9: the 8 ``hdr_valid`` paths and ``scan_out[5]``
 
 The r8 views of commit 8264395 were written in a session whose tables came
 out near the underated delays, so their faults did not show on that layout;
 the same script gave r10's tables 15 ps later. The anchored views read the
 median output 0.77 ps worse than flat at FF and 0.19 ps worse at SS in the
-release 1.0 top, and 0.71 and 0.21 ps worse in top r14. What is
+release 1.0 top, 0.71 and 0.21 ps worse in top r14, and 0.78 and 0.10 ps
+worse in top r15 (commit cae2752, with run encap_pipe-r11's views). What is
 left is a spread of the one-load table against the wires around each port:
 at SS the top's net behind a header output shields part of its capacitance,
 which the table counts whole (``hdr_data[212]``: the view's arrival at the
 header register is 1.3 ps later than flat), and the ``scan_out`` outputs have
 a long wire inside the partition, whose resistance a Liberty table does not
-have. ``make view-hold`` therefore still fails, and the item is open (README,
-section Release 1.1). Inputs never read better through the views than flat,
-and up to 51 ps worse where the top drives a slow slew
-(``u_pipe3/wr_data[146]`` at FF).
+have. With run encap_pipe-r11's views the ``hdr_valid`` outputs read worst:
+their early arrival lies up to 13.3 ps before the flat one at FF. The view
+gives that port a slew of 108 ps at FF at its smallest load; why the
+early table lies that far from flat timing has not been examined. ``make
+view-hold`` therefore still fails, and the item is open (README, section
+Status). Inputs never read better through the views than flat, and up to
+49 ps worse at FF and 81 ps at SS where the top drives a slow slew (top
+r15: ``u_pipe3/wr_data[78]`` at FF, ``u_pipe0/wr_data[159]`` at SS).
 Hold into the top is still also checked flat (``make flat-timing``), which
 reads the partitions' netlists and parasitics with coupling capacitance kept.
 
@@ -357,10 +383,11 @@ partition draws its own workload power at its M6 pins, and each SRAM counts
 Open items
 ----------
 
-The design is not signed off. On the RTL of commit 386fb62 the partition (run
-encap_pipe-r11) and its fill-byte ECO (run encap_pipe_eco-r3) pass
-``signoff``, while the top (run quinag_encap-r15) has no sign-off yet.
-signoff/pending holds the project's row ``project:view-hold``.
+The design is not signed off in full. On the RTL of commit 386fb62 all four
+levels pass ``signoff``: the partition (run encap_pipe-r11), its fill-byte
+ECO (run encap_pipe_eco-r3), the top (run quinag_encap-r15) and the ECO top
+(run quinag_encap_eco-r6). One of the project's own checks fails, and
+signoff/pending holds it as the project's row ``project:view-hold``.
 
 .. list-table::
    :header-rows: 1
@@ -368,16 +395,14 @@ signoff/pending holds the project's row ``project:view-hold``.
 
    * - Item
      - State
-   * - Top on the current RTL
-     - Run quinag_encap-r15 is routed (38 router markers after its 20 passes, setup +11.9 ps at SS and hold -37.2 ps at FF on the extracted wires), and its first ECO round, which repairs hold, was stopped on a router stall and started again. Its sign-off, flat timing, clock groups, scan shift, IR drop and the ECO top are still to run.
    * - Hold through the partition views
-     - ``make view-hold`` fails on the last signed-off top (run quinag_encap-r14 with run encap_pipe-r10's views): 9 partition outputs read hold more than 2 ps worse through the views at FF (up to 5.26 ps at ``scan_out[9]``), and header outputs up to 1.25 ps better at SS (section Hold through the partition's timing views).
+     - ``make view-hold`` and ``make view-hold-eco`` fail on the current layouts (run quinag_encap-r15 with run encap_pipe-r11's views, and the ECO top quinag_encap_eco-r6): the ``hdr_valid`` outputs read hold up to 13.30 ps worse through the views than flat at FF, 10 ``scan_out`` up to 4.70 ps, and header outputs up to 1.32 ps better at SS (1.52 ps in the ECO top) (section Hold through the partition's timing views). A chip that times the top through the views sees ``hdr_valid`` pessimistic and the header outputs up to 1.52 ps optimistic at SS.
    * - Releases
-     - Release 1.0 (commit 020302e) and release 1.1 (commit fd70a9f) were built from an empty build folder with ``make signoff``, on RTL before commit 386fb62. Release 1.1 is not signed off, because ``make view-hold`` and ``make view-hold-eco`` failed in it. ``make handoff`` ran whole inside it, and all eight self-contained SDCs read back with worst slacks equal to the project's SDC at SS, TT and FF. It has not run on the current layouts.
+     - Release 1.0 (commit 020302e) and release 1.1 (commit fd70a9f) were built from an empty build folder with ``make signoff``, on RTL before commit 386fb62. Release 1.1 is not signed off, because ``make view-hold`` and ``make view-hold-eco`` failed in it. No release has been built on the current RTL.
 
 The partition's IR drop is 0.49% at 24.7 mW against its 1.0% share (run
-encap_pipe-r11). The top's is 1.14% at 116.58 mW against its 1.5% share on
-run quinag_encap-r14. The top on the current RTL has no IR-drop figure yet.
+encap_pipe-r11). The top's is 1.14% at 116.52 mW against its 1.5% share
+(run quinag_encap-r15; VSS at ``u_slab_table``, VDD 0.98%).
 
 Deliverables
 ------------

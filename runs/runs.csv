@@ -73,3 +73,4 @@ quinag_encap-r15,quinag_encap,eco round 1 (stopped),,,,,1622,,386fb62 (router st
 quinag_encap-r15,quinag_encap,eco round 1 (run again in three sessions),29.2,0.0,2.3,,0,,cae2752 (208 cells; stops on hdr2_data[169]/SE and u_axi_port.write_data[5]/D each listed 5 nets for a new session; third session 0 markers after 51 passes; flat hold +3.2 ps at FF),
 quinag_encap-r15,quinag_encap,final (eco round 2),29.9,0.0,7.5,0,0,,cae2752 (157 hold and 4 slew buffers and 2 split drivers; router 0 markers after 6 passes),
 quinag_encap-r15,quinag_encap,signoff (make signoff-top with --record),29.9,0.0,7.5,0,0,2826.9,cae2752 (SIGNOFF PASS 29; power 116.52 mW; IR drop 1.14%; flat timing clock-groups floorplan-checks scan-shift fourstate PASS; view-hold FAIL as pending lists),1559
+quinag_encap_eco-r6,quinag_encap,eco_hold on quinag_encap-r15 with encap_pipe_eco-r3 and its signoff,29.4,0.0,10.0,0,0,2828.7,cae2752 (18 cells; router 0 markers after 6 passes; SIGNOFF PASS 29 with --record; flat timing PASS +8.1 ps func hold at FF; view-hold-eco FAIL as pending lists; subsystem goals PASS),1577

@@ -175,3 +175,41 @@ The project's checks on the same layout, commit cae2752:
   a slew of 108 ps at FF at the smallest load; why its early arrival lies
   that far before the flat one has not been examined.
 
+ECO top quinag_encap_eco-r6
+---------------------------
+
+``make eco-top`` on this top's final database with the ECO partition of run
+encap_pipe_eco-r3 (11:47 to 12:33 UTC, 8 threads, beside the top's
+sign-off): before its repair, flat timing read hold +6.9 ps at FF
+(``u_pipe2`` +7.8 ps, ``u_pipe1`` +7.1 ps) and no register 4.0 ps or more
+worse flat than through the views. The repair added or resized 18 cells
+(r5: 51 hold buffers), 36 nets were routed again, and the router reached 0
+markers after 6 passes (52, 42, 42, 2, 2, 0). Its final report: setup
++29.4 ps at SS, hold +10.2 ps at FF, 19,343 cells.
+
+``make eco-top-signoff`` with ``--record`` (12:38 to 13:14 UTC, 8 cores;
+tree at commit cae2752): SIGNOFF PASS, 29 checks passed (not applicable:
+lock, antenna, rebuilt, faults, record; the lock is compared from the
+checkout first, and passed). Setup +29.4 ps at SS (the top's path), +3,868.0
+ps in shift; hold +10.0 ps at FF (``ptr0_addr[4]`` to ``pipe0_ptr_addr[4]``;
+``axi_clk`` +11.0 ps, ``s_axi_awaddr[13]`` to
+``u_axi_port.write_address[13]``) and +29.2 ps at SS; frozen against the
+baseline top, 0 changes of ports, clock tree, pins, pin order and outline;
+2,828.71 um2, 1,577 hold cells, 116.76 mW, IR drop 1.14%; worst data slew
+0.315 ns at SS (``place8210/A``). Its rows of runs/signoff.csv come from the
+run's copy of the tree's file.
+
+``make flat-timing-eco``: PASS, func at FF hold +8.1 ps, func at SS setup
++29.4 ps, hold +29.2 ps, shift hold +10.7 ps at FF and +33.1 ps at SS.
+``make view-hold-eco``: FAIL as in the baseline (section above and
+signoff/pending): at FF 17 outputs more than 2 ps worse (up to 11.39 ps on
+``hdr_valid`` of ``u_pipe0``) and ``hdr1_data[292]`` 0.09 ps better; at SS
+1,063 header outputs better, up to 1.52 ps (``hdr3_data[183]``).
+
+``make subsystem-goals`` on encap_pipe-r11, quinag_encap-r15,
+encap_pipe_eco-r3 and quinag_encap_eco-r6: PASS. Baseline 4,087 hold cells
+(0.226 of release 1.0's 18,090) and 17,455.16 um2 of cells (0.950); ECO
+4,121 (0.224 of 18,362) and 17,675.64 um2 (0.950).
+
+Path excerpts: quinag_encap_eco-r6-setup-func-SS.txt,
+quinag_encap_eco-r6-hold-func-FF.txt and the shift pair beside them.

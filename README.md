@@ -47,12 +47,13 @@ The partition's figures come from run encap_pipe-r11 (commit 386fb62, the
 RTL that keeps table writes around a core reset, `make signoff-partition`
 with `--record`, record runs/encap_pipe/encap_pipe-r11.rst), and the
 fill-byte ECO's from run encap_pipe_eco-r3 on its layout (`make eco-signoff`
-with `--record`). The top's figures still come from run quinag_encap-r14
-(layout of commit bb23ca5, two ECO rounds, `make signoff-top` with
-`--record`) and the ECO top's from run quinag_encap_eco-r5, both on RTL
-before commit 386fb62 and on r10's partition views, because the top on the
-mended RTL (run quinag_encap-r15) is not signed off (section Status).
-Figures in parentheses are earlier runs' as named.
+with `--record`). The top's figures come from run quinag_encap-r15 on the
+same RTL and on r11's views (layout of commit cae2752, two ECO rounds, `make
+signoff-top` with `--record`, record runs/quinag_encap/quinag_encap-r15.rst)
+and the ECO top's from run quinag_encap_eco-r6 on it (`make eco-top`, `make
+eco-top-signoff` with `--record`). Figures in parentheses are earlier runs'
+as named: r10, eco-r2, r14 and eco-r5 are the layouts of release 1.1, on
+the RTL before commit 386fb62.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -66,46 +67,47 @@ Figures in parentheses are earlier runs' as named.
 | Partition port register skew | within 50 ps | 17.9 ps at SS, 15.3 ps at TT, 13.3 ps at FF in func (r10: 31.1 ps) | encap_pipe-r11 |
 | ECO cell area | at most 1.03 times the baseline | 1.0121 (3,711.73 against 3,657.07 um2; eco-r2 on r10: 1.0149) | encap_pipe_eco-r3 |
 | ECO timing | slack 0 or more | setup +104.2 ps at SS, `core_rst_n` to `u_input.write_valid`; hold +10.0 ps at FF, `profile_write_data[153]` to `profile_write_data[237]` (eco-r2: +83.5 ps, +10.3 ps) | encap_pipe_eco-r3 |
-| SRAM clock advance | 70 to 120 ps at SS, 35 ps or more at FF | partition 81.6 to 96.2 ps at SS, 41.5 to 58.5 ps at FF; top 83.8 to 97.8 ps at SS, 92.3 to 98.5 ps at FF (r11: 86.8 to 96.1 and 81.9 to 90.2 ps) | encap_pipe-r8, quinag_encap-r14 |
+| SRAM clock advance | 70 to 120 ps at SS, 35 ps or more at FF | partition 81.6 to 96.2 ps at SS, 41.5 to 58.5 ps at FF; top 86.2 to 94.1 ps at SS, 91.7 to 96.8 ps at FF (r14: 83.8 to 97.8 and 92.3 to 98.5 ps) | encap_pipe-r8, quinag_encap-r15 |
 | SRAM power | 3 mW each | 3 mW each with `macro_mw` at both levels | encap_pipe-r8, quinag_encap-r11 |
 | SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r8, quinag_encap-r11 |
 | Scan chains | at most 1,000 flops, one clock each | partition 547, 547, 547, 546; top 573 (x6), 568, 107 (`axi_clk`) | encap_pipe-r8, quinag_encap-r6 |
-| Top outline | about 2.2 wide per 1 high, at most 155,600 um2 | 582.336 x 264.600 um (2.20), 154,086.1 um2 | quinag_encap-r11 |
-| Channels between sites | at most 12 um | 11.66 um | quinag_encap-r6 |
-| Monitor keep-out | no cells, no M1 to M7 wires | no cells, blockages on M1 to M7 | quinag_encap-r6 |
-| Top register groups against the sites | within 20 ps at SS and FF | all 38 within 13.3 ps at SS and 13.9 ps at FF (r11: 13.0 and 17.3 ps) | quinag_encap-r14, `make clock-groups` |
-| Top port register skew | within 50 ps | 11.7 ps at SS, 12.1 ps at TT, 19.7 ps at FF (r11: 46.8, 31.4, 23.6 ps) | quinag_encap-r14 |
-| Top clock slew | at most 60 ps at TT | 31.9 ps (r11: 43.8 ps) | quinag_encap-r14 |
-| Top setup, routed, sign-off | slack 0 or more | func +36.3 ps at SS, `queue_occupied` to the enable of `u_site3.u_data_gate.u_icg` (r11: +9.1 ps); shift +3,823.1 ps at SS, `scan_in[22]` to `pipe3_ptr_tag[14]` | quinag_encap-r14 |
-| Top hold, routed, sign-off | slack 0 or more | +9.2 ps at FF in both modes, `command_data[6]` to `queue_row[38]` (`axi_clk`: +11.0 ps, `s_axi_awaddr[11]` to `u_axi_port.write_address[11]`); +24.7 ps at SS (r11: +9.8 ps at FF) | quinag_encap-r14 |
-| Top hold buffers | fewer | 1,721 hold cells (r11: 4,514) | quinag_encap-r14, `make hold-buffers` |
-| Top routing | M1 to M7, no violation | no router marker, DRC passes | quinag_encap-r14 |
-| Top IR drop | 1.5% of the 2.5% | 1.14% at 116.58 mW (r11: 1.23% at 117.46 mW) | quinag_encap-r14 |
-| Flat timing, both levels | met at all four sites | met: func at FF +5.8 ps hold (inside the partition), +187.4 ps setup; func at SS +36.3 ps setup, +24.7 ps hold; shift +11.0 ps hold at FF (r11: +4.0, +9.1, +9.8 ps) | `make flat-timing` on quinag_encap-r14 and encap_pipe-r10 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | encap_pipe-r8, quinag_encap-r11 |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch) | encap_pipe-r8, quinag_encap-r6, `make eco-function` |
-| ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +36.2 ps at SS, `queue_occupied` to the enable of `u_site3.u_data_gate.u_icg`; hold +10.1 ps at FF, `u_pipe2` to `hdr2_data[433]`; flat func at FF +10.3 ps hold (-1.6 ps before its repair), func at SS +36.2 ps setup, shift +11.0 ps hold at FF (r4: +9.2, +9.8, +4.1 ps) | quinag_encap_eco-r5, `make flat-timing-eco` |
-| ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 51 hold buffers added (r3: 268 cells); no router marker, DRC and LVS pass; IR drop 1.14% at 116.79 mW | quinag_encap_eco-r5 |
-| Subsystem hold cells and cell area (release 1.1 goals) | at most half of release 1.0's hold buffers, at most 0.97 times its cell area | baseline 4,449 hold cells (0.246 of 18,090), 17,471.75 um2 (0.951); ECO 4,516 (0.246 of 18,362), 17,696.13 um2 (0.951) | `make subsystem-goals` on encap_pipe-r10, quinag_encap-r14, encap_pipe_eco-r2, quinag_encap_eco-r5 |
-| Sign-off | SIGNOFF PASS at every level, and every check of the project's own passing | not signed off. On the mended RTL the partition passes (28 checks) and the ECO partition passes (28 checks); the top and the ECO top have no sign-off. Release 1.1 is not signed off: `make view-hold` fails in it, and its RTL loses table writes around a core reset | encap_pipe-r11, encap_pipe_eco-r3, quinag_encap-r15, release-1.1 |
+| Top outline | about 2.2 wide per 1 high, at most 155,600 um2 | 582.336 x 264.600 um (2.20), 154,086.1 um2 | quinag_encap-r15 |
+| Channels between sites | at most 12 um | 11.66 um | quinag_encap-r15, `make floorplan-checks` |
+| Monitor keep-out | no cells, no M1 to M7 wires | no cells, no pin, blockages on M1 to M7 | quinag_encap-r15, `make floorplan-checks` |
+| Top register groups against the sites | within 20 ps at SS and FF | all 34 within 16.0 ps at SS and 15.3 ps at FF (r14: 38 groups, 13.3 and 13.9 ps) | quinag_encap-r15, `make clock-groups` |
+| Top port register skew | within 50 ps | 9.7 ps at SS, 12.1 ps at TT, 20.2 ps at FF (r14: 11.7, 12.1, 19.7 ps) | quinag_encap-r15 |
+| Top clock slew | at most 60 ps at TT | 36.8 ps (r14: 31.9 ps) | quinag_encap-r15 |
+| Top setup, routed, sign-off | slack 0 or more | func +29.9 ps at SS, `queue_occupied` to `ce_in` of `u_profile_shadow1` (r14: +36.3 ps); shift +3,868.0 ps at SS, `scan_in[22]` to `pipe3_ptr_tag[14]` | quinag_encap-r15 |
+| Top hold, routed, sign-off | slack 0 or more | +7.5 ps at FF in both modes, `read_done` (`core_clk`) to `s_axi_rdata[25]` (`axi_clk`) with the crossing's 28 ps hold uncertainty; `core_clk` alone +9.7 ps, `ptr0_addr[4]` to `pipe0_ptr_addr[4]`; +29.2 ps at SS (r14: +9.2 ps at FF) | quinag_encap-r15 |
+| Top hold buffers | fewer | 1,559 hold cells (r14: 1,721) | quinag_encap-r15, `make hold-buffers` |
+| Top routing | M1 to M7, no violation | no router marker, DRC passes | quinag_encap-r15 |
+| Top IR drop | 1.5% of the 2.5% | 1.14% at 116.52 mW (r14: 1.14% at 116.58 mW) | quinag_encap-r15 |
+| Flat timing, both levels | met at all four sites | met: func at FF +6.8 ps hold, +222.0 ps setup; func at SS +29.9 ps setup, +29.2 ps hold; shift +7.5 ps hold at FF (r14: +5.8, +36.3, +11.0 ps) | `make flat-timing` on quinag_encap-r15 and encap_pipe-r11 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 78 lines and 21 branches, top 387 and 189) | encap_pipe-r11, quinag_encap-r15 |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch); the top's survivor is the spare profile bit `u_pipe0.u_input.write_data[231]` stuck at 0, which no output shows | encap_pipe-r11, quinag_encap-r15, quinag_encap_eco-r6 |
+| ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +29.4 ps at SS, the top's path; hold +10.0 ps at FF, `ptr0_addr[4]` to `pipe0_ptr_addr[4]`; flat func at FF +8.1 ps hold (+6.9 ps before its repair), func at SS +29.4 ps setup, shift +10.7 ps hold at FF (eco-r5: +36.2, +10.1, +10.3 ps) | quinag_encap_eco-r6, `make flat-timing-eco` |
+| ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 18 cells added (eco-r5: 51 hold buffers); no router marker, DRC and LVS pass; IR drop 1.14% at 116.76 mW | quinag_encap_eco-r6 |
+| Subsystem hold cells and cell area (release 1.1 goals) | at most half of release 1.0's hold buffers, at most 0.97 times its cell area | baseline 4,087 hold cells (0.226 of 18,090), 17,455.16 um2 (0.950); ECO 4,121 (0.224 of 18,362), 17,675.64 um2 (0.950) | `make subsystem-goals` on encap_pipe-r11, quinag_encap-r15, encap_pipe_eco-r3, quinag_encap_eco-r6 |
+| Sign-off | SIGNOFF PASS at every level, and every check of the project's own passing | not met. On the mended RTL every level gives SIGNOFF PASS with `--record` (partition 28 checks, ECO partition 28, top 29, ECO top 29), but `make view-hold` and `make view-hold-eco` fail (signoff/pending). Release 1.1 is not signed off: `make view-hold` fails in it, and its RTL loses table writes around a core reset | encap_pipe-r11, encap_pipe_eco-r3, quinag_encap-r15, quinag_encap_eco-r6, release-1.1 |
 
 ## Status
 
-The design is not signed off. Commit 386fb62 mended two RTL faults that lost
-table writes around a core reset (a profile write in the slot before the
-reset, and a write in a slot in its first cycle) and gave the crossing paths
-between `axi_clk` and `core_clk` a 20 ps clock pin offset, so every layout
-before it is stale. On the mended RTL the partition (run encap_pipe-r11) and
-its fill-byte ECO (run encap_pipe_eco-r3) give SIGNOFF PASS. The top on it
-(run quinag_encap-r15) is routed, and its first ECO round was stopped on a
-router stall and started again with a flow change (commit 45a01ee). It has no
-sign-off, no flat timing and none of the project's own checks yet, and the
-ECO top has not been built on it. Commit 45a01ee also changed an input of the
-partition's ECO stages, which will therefore run again at the next `make`.
-They met no router stop, so the same databases are expected, which has not
-been shown. Release 1.1 (commit fd70a9f) is not signed off either: its RTL
-has both faults, and `make view-hold`, one of the project's own checks, fails
-in it (signoff/pending, row `project:view-hold`).
+The design is not signed off in full. On the RTL of commit 386fb62, which
+mended two faults that lost table writes around a core reset and gave the
+crossing paths between `axi_clk` and `core_clk` a 20 ps clock pin offset,
+all four levels give SIGNOFF PASS with `--record`: the partition (run
+encap_pipe-r11), its fill-byte ECO (run encap_pipe_eco-r3), the top (run
+quinag_encap-r15) and the ECO top (run quinag_encap_eco-r6). `make
+flat-timing`, `make flat-timing-eco`, `make clock-groups`, `make
+scan-shift`, `make floorplan-checks` and `make fourstate` pass on these
+layouts. `make view-hold` and `make view-hold-eco`, two of the project's own
+checks, fail, as signoff/pending lists in the row `project:view-hold`: the
+partition's `hdr_valid` outputs read hold up to 13.3 ps worse through r11's
+timing views than flat at FF (the bound is 2 ps), and header outputs up to
+1.32 ps better at SS. So the sign-off target of the table above, which also
+asks every check of the project's own to pass, is not met. No release has
+been built on the mended RTL. Release 1.1 (commit fd70a9f) is not signed
+off either: its RTL has both faults, and `make view-hold` fails in it.
 
 Release 1.0 is made, at commit 020302e, from one `make signoff` in a clean
 checkout with an empty build folder (section Release 1.0). Release 1.1 is
