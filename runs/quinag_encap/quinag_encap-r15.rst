@@ -213,3 +213,13 @@ encap_pipe_eco-r3 and quinag_encap_eco-r6: PASS. Baseline 4,087 hold cells
 
 Path excerpts: quinag_encap_eco-r6-setup-func-SS.txt,
 quinag_encap_eco-r6-hold-func-FF.txt and the shift pair beside them.
+
+Hand-off
+--------
+
+``make -j4 handoff`` on runs encap_pipe-r11, encap_pipe_eco-r3,
+quinag_encap-r15 and quinag_encap_eco-r6 (13:14 to 13:27 UTC, commit
+cae2752): every view copied to build/handoff, and each of the eight
+self-contained SDCs (two levels, two modes, baseline and ECO) read back with
+worst setup and hold slacks equal to the project's SDC at SS, TT and FF. The
+top's func SDC reads +29.940 ps setup at SS and +7.523 ps hold at FF.

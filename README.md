@@ -1,13 +1,14 @@
 # Quinag-ENCAP
 
-![quinag_encap, routed (run quinag_encap-r11)](runs/quinag_encap/quinag_encap-r11-final.png)
+![quinag_encap, routed (run quinag_encap-r15)](runs/quinag_encap/quinag_encap-r15-final.png)
 
-The routed top of run quinag_encap-r11 (seventh ECO round), a picture that
-the release build drew again byte for byte: the four partition sites in a row
-with 12 um channels between them, the west region with the four shared
-SRAMs, and the monitor keep-out on the north edge above site 2. The routed
-partition of the release build (the layout of run encap_pipe-r8) is in
-runs/encap_pipe/release-1.0-final.png.
+The routed top of run quinag_encap-r15 (second ECO round), the top signed
+off on the current RTL: the four partition sites in a row with 12 um
+channels between them, the west region with the four shared SRAMs, and the
+monitor keep-out on the north edge above site 2. The routed partition on
+the current RTL is in runs/encap_pipe/encap_pipe-r11-final.png; release
+1.0's partition and top are in runs/encap_pipe/release-1.0-final.png and
+runs/quinag_encap/quinag_encap-r11-final.png.
 
 Quinag-ENCAP is the compressed encapsulation-entry decoder for four egress
 pipes of a switch ASIC, built in ASAP7 for a 1.0 GHz core clock. Each pipe
@@ -215,9 +216,9 @@ worst slacks equal to the project's SDC at SS, TT and FF.
 
 The figures that `--record` wrote equalled the rows of runs/signoff.csv as
 committed at 020302e, those of runs encap_pipe-r8, encap_pipe_eco-r1,
-quinag_encap-r11 and quinag_encap_eco-r4 (the file now holds release 1.1's
-runs). The top's routed picture
-from the release build is byte for byte the one at the head of this file.
+quinag_encap-r11 and quinag_encap_eco-r4 (the file now holds the runs on
+the current RTL). The top's routed picture from the release build is byte
+for byte runs/quinag_encap/quinag_encap-r11-final.png.
 
 The build took about 11 hours of wall time on this machine at 8 threads a
 stage (21:06 to 02:10 and 02:20 to 08:18): the partition 80 minutes, the ECO partition 38 more
@@ -239,9 +240,9 @@ Made at commit fd70a9f, from one `make -j4 signoff` in a fresh clone with
 15:44 to 21:46 UTC on 2026-12-25: 6 hours 2 minutes of wall time, in one working
 session, with nothing resumed. `make signoff` runs each level's sign-off
 with the release bars (`signoff run --release`), so that one run a level
-serves both; the records in runs/signoff.csv are those of the incremental
-runs below, and each release run's `record` check compared the build with
-them.
+serves both; the records in runs/signoff.csv at commit fd70a9f were those
+of the incremental runs below, and each release run's `record` check
+compared the build with them.
 
 | Level | `signoff run --release` in `make signoff` | Figures |
 |---|---|---|
