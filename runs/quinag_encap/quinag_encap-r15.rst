@@ -109,7 +109,7 @@ again). The final stage (11:36 to 11:41) reads setup +29.9 ps at SS and hold
 Sign-off and checks
 -------------------
 
-``make signoff-top`` with ``--record`` (11:47 to 12:53 UTC, 4 cores, beside
+``make signoff-top`` with ``--record`` (11:47 to 12:47 UTC, 4 cores, beside
 the ECO top's build; commit cae2752): SIGNOFF PASS, 29 checks passed (not
 applicable: frozen, antenna, rebuilt, faults, record). Figures beside run
 r14, the last top signed off on the earlier RTL:
@@ -187,7 +187,7 @@ worse flat than through the views. The repair added or resized 18 cells
 markers after 6 passes (52, 42, 42, 2, 2, 0). Its final report: setup
 +29.4 ps at SS, hold +10.2 ps at FF, 19,343 cells.
 
-``make eco-top-signoff`` with ``--record`` (12:38 to 13:14 UTC, 8 cores;
+``make eco-top-signoff`` with ``--record`` (12:38 to 13:13 UTC, 8 cores;
 tree at commit cae2752): SIGNOFF PASS, 29 checks passed (not applicable:
 lock, antenna, rebuilt, faults, record; the lock is compared from the
 checkout first, and passed). Setup +29.4 ps at SS (the top's path), +3,868.0
@@ -218,7 +218,7 @@ Hand-off
 --------
 
 ``make -j4 handoff`` on runs encap_pipe-r11, encap_pipe_eco-r3,
-quinag_encap-r15 and quinag_encap_eco-r6 (13:14 to 13:27 UTC, commit
+quinag_encap-r15 and quinag_encap_eco-r6 (13:14 to 13:18 UTC, commit
 cae2752): every view copied to build/handoff, and each of the eight
 self-contained SDCs (two levels, two modes, baseline and ECO) read back with
 worst setup and hold slacks equal to the project's SDC at SS, TT and FF. The
