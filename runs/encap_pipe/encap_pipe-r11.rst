@@ -56,3 +56,10 @@ the final database (reports/final.rpt), utilization 87.4%. The sign-off's
 ``levels``, ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` were
 not applicable in this run (``record`` writes the figures instead of comparing
 them).
+
+Commit 45a01ee changed the ECO stage's route script (a router stop on a cell
+pin now lists the cell's nets for a new session), so the stage ran again at
+commit cae2752 on the same routed database (09:44 to 09:58 UTC on
+2026-12-26, 8 threads). It met no router stop and wrote ``eco.odb`` byte for
+byte (compared with ``cmp`` against a copy of the signed-off file), so the
+final database, GDS and views were not rebuilt and the sign-off above stands.

@@ -58,3 +58,9 @@ the same grid and nearly the same power, still under the partition's 1.0%
 share. The cause of the change was not examined.
 
 Worst-path excerpts: ``runs/encap_pipe/encap_pipe_eco-r3-*.txt``.
+
+Commit 45a01ee changed the ECO stage's route script, so ``make eco-partition``
+ran the stage again at commit cae2752 (10:05 to 10:20 UTC on 2026-12-26, 8
+threads). It met no router stop and wrote ``eco.odb`` byte for byte
+(compared with ``cmp`` against a copy of the signed-off file), so the final
+database, GDS and views were not rebuilt and the sign-off above stands.
