@@ -31,9 +31,10 @@ Top
    * - East
      - None.
 
-Within a group, buses run in ascending bit order from west to east (north and
-south edges) or from north to south (west edge). North and south pins are on M5
-and west pins on M4 and M6. The monitor keep-out (24 x 24 um with a 2 um halo,
+Pointer buses start with their most significant bit in the west, as at the
+partition, and AXI4-Lite buses with theirs in the north. Header buses run in
+ascending bit order from west to east, and ``scan_in`` and ``scan_out`` from
+north to south. North and south pins are on M5 and west pins on M4 and M6. The monitor keep-out (24 x 24 um with a 2 um halo,
 centered at x = 350.3 um on the north edge) carries no pins and no M1 to M7
 routing, and the chip's sensor plan fixes its site.
 
