@@ -48,15 +48,18 @@ Partition
    * - Edge
      - Pins
    * - North
-     - From west to east: ``wr_data``, ``wr_addr``, ``wr_sel``, ``wr_valid``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``ptr_valid``, ``ptr_slot``, ``ptr_addr``, ``ptr_count``, ``ptr_tag``. Each bus starts with its most significant bit in the west.
+     - From west to east: ``scan_en``, ``scan_in``, ``scan_out``, ``wr_data``, ``wr_addr``, ``wr_sel``, ``wr_valid``, ``core_clk``, ``core_rst_n``, ``ptr_valid``, ``ptr_slot``, ``ptr_addr``, ``ptr_count``, ``ptr_tag``. Each bus starts with its most significant bit in the west.
    * - South
      - From west to east: lanes 0 to 63, each as ``hdr_data`` bits 8i to 8i+7 followed by ``hdr_mask`` bit i, then ``hdr_valid`` and ``hdr_tag`` bits 0 to 15.
    * - East, west
      - None.
 
-Partition pins are on M5 tracks, spread evenly along their edge and centered on
-it. The write port faces the profile macros in the west and the pointer faces
-the banks in the east. The master is placed unmirrored at all four sites, so
+Partition pins are on M5 tracks, spread evenly and centered along the whole
+north edge, and on the south edge along the run of core row west of the record
+bank (x = 2.460 to 87.708 um). No output stands over a macro, and each output's
+buffer stands at its pin (section Hold through the partition's timing views).
+The write port faces the profile macros in the west and the pointer faces the
+banks in the east. The master is placed unmirrored at all four sites, so
 the pin order is the same at all sites.
 
 Clocks

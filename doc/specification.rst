@@ -594,9 +594,11 @@ Pin density
 
 Each pipe has 593 header pins on the south edge below its partition. At the M5
 pitch of 0.048 um they need 28.5 um, about a quarter of the 110.7 um width, so
-they are spread along the width with free tracks between them (Floorplanning,
-section "Guidelines for placing block-level pins"). The partition's south edge
-carries the same 593 pins. Its north edge carries 309 pins (14.8 um at the same
+they are spread with free tracks between them (Floorplanning, section
+"Guidelines for placing block-level pins") along the 85.2 um of the partition's
+south edge that has core rows beneath it, west of its record bank, so that
+each output's buffer stands at its pin. The partition's south edge carries the
+same 593 pins. Its north edge carries 309 pins (14.8 um at the same
 pitch).
 
 Clock trees

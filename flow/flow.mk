@@ -66,6 +66,7 @@ OPENROAD_COMMON := $(FLOW_DIR)/load.tcl
 STAGE_SOURCES_cts += $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/hold_repair.tcl
 STAGE_SOURCES_eco += $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/hold_repair.tcl
 STAGE_SOURCES_final += $(FLOW_DIR)/sram_clocks.tcl
+STAGE_SOURCES_global_place += $(FLOW_DIR)/port_sites.tcl
 
 # views of hardened blocks that a level reads, hashed into every stage
 BLOCK_VIEWS ?=

@@ -18,7 +18,8 @@ if {$length > $::env(SCAN_CHAIN_MAX)} {
 }
 
 # Each chain takes a vertical strip of the core, down its west half and back up
-# its east half, so that both ends lie near the scan pins on the north edge.
+# its east half, so that both ends lie at the north edge, which holds the scan
+# pins.
 proc chain_order {strip} {
   set strip [lsort -real -index 1 $strip]
   set half [expr {[llength $strip] / 2}]

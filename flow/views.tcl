@@ -189,13 +189,15 @@ foreach clock_pin $clock_pins {
   }
 }
 
-# The early delays are set 0.5 ps short. The views of run encap_pipe-r10,
-# written so, in the top of release 1.0 read hold on the partition outputs
-# from 4.2 ps worse (scan_out, whose inner wire is long) to 0.1 ps worse than
-# flat timing at FF, and from 2.5 ps worse to 1.2 ps better at SS
-# (make view-hold): a spread of the one-load table against the wires around
-# each port, which one shift can't take up.
-set early_guard 0.5
+# The early delays are set 0.7 ps short. With every output's buffer at its
+# pin, the views of run encap_pipe-r14 written 0.5 ps short read hold on the
+# partition outputs in run quinag_encap-r15's top from 1.67 ps worse
+# (scan_out) to 0.49 ps worse than flat timing at FF, and from 1.08 ps worse
+# to 0.11 ps better at SS (make view-hold): a spread of the one-load table
+# against the wires around each port, which one shift can't take up. 0.7 ps
+# sets it midway in the bounds of make view-hold, 2 ps worse and 0.05 ps
+# better.
+set early_guard 0.7
 
 # The late tables are anchored, and the early table is the late one moved by
 # the early path's gain with no load, and never above it. The early slews are

@@ -127,8 +127,8 @@ def bus(name, high, low):
 
 
 def check_partition_pins(check, places):
-    north = (bus("wr_data", 255, 0) + bus("wr_addr", 7, 0) + bus("wr_sel", 2, 0) + ["wr_valid", "core_clk", "core_rst_n",
-             "scan_en"] + bus("scan_in", 3, 0) + bus("scan_out", 3, 0) + ["ptr_valid", "ptr_slot"]
+    north = (["scan_en"] + bus("scan_in", 3, 0) + bus("scan_out", 3, 0) + bus("wr_data", 255, 0) + bus("wr_addr", 7, 0)
+             + bus("wr_sel", 2, 0) + ["wr_valid", "core_clk", "core_rst_n", "ptr_valid", "ptr_slot"]
              + bus("ptr_addr", 9, 0) + bus("ptr_count", 1, 0) + bus("ptr_tag", 15, 0))
     south = []
     for lane in range(64):
