@@ -219,9 +219,17 @@ slew that it measures with no load and no derates: the delays are scaled to
 the measured arrival at no load, the slews moved to the port's. The early
 delays are measured with the clock pin driven by a ``BUFx8``, as the top
 drives each partition pin, with that buffer's own delay taken off, and set
-0.5 ps short. Outputs carry no capacitance of their own, since their arcs
+0.7 ps short. Outputs carry no capacitance of their own, since their arcs
 already hold the net inside the partition, and the SDC's port loads are left
-out of the session. Three faults of the first early and late views were found
+out of the session.
+
+A table of the driver against the load at the pin can't hold a wire inside
+the partition between the driver and the pin, which the next level's load
+sees through its resistance. Each output's port buffer therefore stands at
+its pin, on a row beside the edge, and any long wire lies ahead of the buffer,
+inside the timed arcs. No output pin stands over a macro: the south pins keep
+to the run of core row west of the south-east record bank, and the scan pins
+lead the north edge. Three faults of the first early and late views were found
 this way on run encap_pipe-r10 and are fixed (commits e5ba8d5 and 0123175):
 the model had been written with the derates in force, which the top then
 applied again; it had been written after the session had timed the design
@@ -238,8 +246,11 @@ all four sites, 2,392 paths a case). It fails where a view reads more than
 ``make view-hold`` (or its ECO form) on the release 1.0 top and ECO top
 (run quinag_encap-r11 and its ECO), with the partition named, then four on
 run quinag_encap-r14 and its ECO top quinag_encap_eco-r5 (commit bb23ca5),
-and the last four on run quinag_encap-r15 and its ECO top
-quinag_encap_eco-r6 (commit cae2752):
+then four on run quinag_encap-r15 and its ECO top quinag_encap_eco-r6
+(commit cae2752). The last rows time the netlist and parasitics of run r15's
+top, laid out on run r11's views, with the later partitions' netlists,
+parasitics and views (commit c62c73f), since no top has yet been laid out on
+them:
 
 .. list-table::
    :header-rows: 1
@@ -339,26 +350,49 @@ quinag_encap_eco-r6 (commit cae2752):
      - 7.11 ps (``hdr_valid`` of ``u_pipe2``)
      - 1,063
      - 9: the 8 ``hdr_valid`` paths and ``scan_out[5]``
+   * - r12, buffers at their pins, pins as in r11, in top r15, FF
+     - none (-0.41 ps)
+     - 4.02 ps (``scan_out[10]``, ``u_pipe2``)
+     - 0
+     - 12: 6 ``scan_out`` and 6 ``hdr_valid`` paths, whose pins stand over a record bank
+   * - r12, buffers at their pins, pins as in r11, in top r15, SS
+     - 0.73 ps (``hdr3_data[508]``)
+     - 1.90 ps (``hdr_valid`` of ``u_pipe0``)
+     - 330
+     - 0
+   * - r14, buffers at their pins, no output pin over a macro, early delays 0.5 ps short, in top r15, FF
+     - none (-0.49 ps)
+     - 1.67 ps (``scan_out[11]``, ``u_pipe2``)
+     - 0
+     - 0
+   * - r14, as above, SS
+     - 0.11 ps (``hdr3_data[316]``)
+     - 1.08 ps (``scan_out[11]``)
+     - 37
+     - 0
+   * - r14, early delays 0.7 ps short (the current views), in top r15, FF
+     - none (-0.68 ps)
+     - 1.86 ps (``scan_out[11]``, ``u_pipe2``)
+     - 0
+     - 0
+   * - r14, early delays 0.7 ps short, in top r15, SS
+     - none (-0.08 ps)
+     - 1.27 ps (``scan_out[11]``)
+     - 0
+     - 0
 
 The r8 views of commit 8264395 were written in a session whose tables came
 out near the underated delays, so their faults did not show on that layout;
-the same script gave r10's tables 15 ps later. The anchored views read the
-median output 0.77 ps worse than flat at FF and 0.19 ps worse at SS in the
-release 1.0 top, 0.71 and 0.21 ps worse in top r14, and 0.78 and 0.10 ps
-worse in top r15 (commit cae2752, with run encap_pipe-r11's views). What is
-left is a spread of the one-load table against the wires around each port:
-at SS the top's net behind a header output shields part of its capacitance,
-which the table counts whole (``hdr_data[212]``: the view's arrival at the
-header register is 1.3 ps later than flat), and the ``scan_out`` outputs have
-a long wire inside the partition, whose resistance a Liberty table does not
-have. With run encap_pipe-r11's views the ``hdr_valid`` outputs read worst:
-their early arrival lies up to 13.3 ps before the flat one at FF. The view
-gives that port a slew of 108 ps at FF at its smallest load; why the
-early table lies that far from flat timing has not been examined. ``make
-view-hold`` therefore still fails, and the item is open (README, section
-Status). Inputs never read better through the views than flat, and up to
-49 ps worse at FF and 81 ps at SS where the top drives a slow slew (top
-r15: ``u_pipe3/wr_data[78]`` at FF, ``u_pipe0/wr_data[159]`` at SS).
+the same script gave r10's tables 15 ps later. What is left with every
+output's buffer at its pin is a spread of the one-load table against the
+wires around each port: at SS the top's net behind a header output shields
+part of its capacitance, which the table counts whole. The current views
+(run encap_pipe-r14) read the median output 0.89 ps worse than flat at FF
+and 0.34 ps worse at SS in top r15's netlist, and every output path within
+the check's bounds, so ``make view-hold`` passes there. It has not yet run on
+a top laid out on these views (README, section Status). Inputs never read
+better through the views than flat, and up to 49.6 ps worse at FF and 79.8 ps
+at SS where the top drives a slow slew (``u_pipe3/wr_data[78]``).
 Hold into the top is still also checked flat (``make flat-timing``), which
 reads the partitions' netlists and parasitics with coupling capacitance kept.
 
