@@ -74,3 +74,9 @@ quinag_encap-r15,quinag_encap,eco round 1 (run again in three sessions),29.2,0.0
 quinag_encap-r15,quinag_encap,final (eco round 2),29.9,0.0,7.5,0,0,,cae2752 (157 hold and 4 slew buffers and 2 split drivers; router 0 markers after 6 passes),
 quinag_encap-r15,quinag_encap,signoff (make signoff-top with --record),29.9,0.0,7.5,0,0,2826.9,cae2752 (SIGNOFF PASS 29; power 116.52 mW; IR drop 1.14%; flat timing clock-groups floorplan-checks scan-shift fourstate PASS; view-hold FAIL as pending lists),1559
 quinag_encap_eco-r6,quinag_encap,eco_hold on quinag_encap-r15 with encap_pipe_eco-r3 and its signoff,29.4,0.0,10.0,0,0,2828.7,cae2752 (18 cells; router 0 markers after 6 passes; SIGNOFF PASS 29 with --record; flat timing PASS +8.1 ps func hold at FF; view-hold-eco FAIL as pending lists; subsystem goals PASS),1577
+encap_pipe-r12,encap_pipe,route,,,,,0,,uncommitted flow edits on 05f4951 (output buffers moved to their pins after global placement; global placement +277.4 ps as r11; route 0 markers after 8 passes; make view-hold in quinag_encap-r15's netlist FAIL: scan_out[10] 4.02 ps worse at FF and 330 paths up to 0.73 ps better at SS),
+encap_pipe-r13,encap_pipe,resize,0.3,,,,,,"uncommitted flow edits (both edges' pins on the rows' span; global placement -687.2 ps; 1,984 buffers on 900 slew misses; tree stage stopped: scan chain broken after 38 flops at net _02109_)",
+encap_pipe-r14,encap_pipe,global_place,272.9,0.0,-19.7,,,,c62c73f (south pins west of the record bank; scan pins first on the north edge; output buffers at their pins),
+encap_pipe-r14,encap_pipe,global_route,88.0,0.0,5.5,,,,c62c73f,
+encap_pipe-r14,encap_pipe,final (flow report),111.0,0.0,6.4,,0,,35d005f (whole flow from synthesis at 8 threads after the machine was replaced; stage figures equal to the first run at c62c73f; route 0 markers after 9 passes; 597 output buffers within 2.33 um of their pins),644
+encap_pipe-r14,encap_pipe,signoff,113.4,0.0,4.8,0,0,3662.6,35d005f (SIGNOFF PASS 28 with --record; IR drop 0.37%; port skew 27.5 ps at SS),644

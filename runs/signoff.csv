@@ -5,18 +5,18 @@ encap_pipe,bench_latency_min_cycles,7
 encap_pipe,bench_records_per_cycle,1
 encap_pipe,bench_workload_end_ns,6747
 encap_pipe,bench_workload_start_ns,4347
-encap_pipe,cell_area_um2,3657.07
+encap_pipe,cell_area_um2,3662.63
 encap_pipe,core_area_um2,19229.7
 encap_pipe,die_area_um2,19468.6
 encap_pipe,excepted_endpoints,8
 encap_pipe,exceptions,4
-encap_pipe,hold_slack_ns,0.010036
+encap_pipe,hold_slack_ns,0.004827
 encap_pipe,period_ns,1
-encap_pipe,power_mw,24.7199
-encap_pipe,setup_slack_ns,0.103621
+encap_pipe,power_mw,24.7543
+encap_pipe,setup_slack_ns,0.113435
 encap_pipe,synth_cells,26182
 encap_pipe,timed_endpoints,11594
-encap_pipe,wire_length_um,322210
+encap_pipe,wire_length_um,327229
 encap_pipe_eco,bench_cycles,6773
 encap_pipe_eco,bench_latency_max_cycles,7
 encap_pipe_eco,bench_latency_min_cycles,7
