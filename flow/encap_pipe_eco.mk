@@ -8,6 +8,8 @@ export FROZEN_CLOCK_TREE := 1
 override stage_input_route := start
 STAGE_TCL_route := flow/encap_pipe/eco_fill.tcl
 STAGE_SOURCES_route += $(OUT_DIR)/start.spef
+# the flow's eco stage with its design repair aimed inside the slew limit
+STAGE_TCL_eco := flow/encap_pipe/eco_stage.tcl
 
 include flow/flow.mk
 

@@ -80,3 +80,5 @@ encap_pipe-r14,encap_pipe,global_place,272.9,0.0,-19.7,,,,c62c73f (south pins we
 encap_pipe-r14,encap_pipe,global_route,88.0,0.0,5.5,,,,c62c73f,
 encap_pipe-r14,encap_pipe,final (flow report),111.0,0.0,6.4,,0,,35d005f (whole flow from synthesis at 8 threads after the machine was replaced; stage figures equal to the first run at c62c73f; route 0 markers after 9 passes; 597 output buffers within 2.33 um of their pins),644
 encap_pipe-r14,encap_pipe,signoff,113.4,0.0,4.8,0,0,3662.6,35d005f (SIGNOFF PASS 28 with --record; IR drop 0.37%; port skew 27.5 ps at SS),644
+encap_pipe_eco-r4,encap_pipe,ECO signoff,,,,,,,35d005f on r14's routed partition (SIGNOFF FAIL 27 passed with --record; electrical: scan input of u_output.header_data[264] 323.1 ps at SS against 320 after the eco stage's route moved its untouched net),
+encap_pipe_eco-r5,encap_pipe,ECO signoff,112.1,0.0,9.6,0,0,3720.5,de2697d with the eco stage's 15% slew margin on r14's routed partition (SIGNOFF PASS 28 with --record; 42 slew buffers; worst slew 276.0 ps at SS),653

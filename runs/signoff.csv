@@ -23,19 +23,19 @@ encap_pipe_eco,bench_latency_min_cycles,7
 encap_pipe_eco,bench_records_per_cycle,1
 encap_pipe_eco,bench_workload_end_ns,6747
 encap_pipe_eco,bench_workload_start_ns,4347
-encap_pipe_eco,cell_area_growth,1.0121
-encap_pipe_eco,cell_area_um2,3711.73
+encap_pipe_eco,cell_area_growth,1.0145
+encap_pipe_eco,cell_area_um2,3720.54
 encap_pipe_eco,core_area_um2,19229.7
 encap_pipe_eco,die_area_um2,19468.6
 encap_pipe_eco,excepted_endpoints,8
 encap_pipe_eco,exceptions,4
-encap_pipe_eco,hold_slack_ns,0.010036
+encap_pipe_eco,hold_slack_ns,0.009591
 encap_pipe_eco,period_ns,1
-encap_pipe_eco,power_mw,24.7795
-encap_pipe_eco,setup_slack_ns,0.104153
+encap_pipe_eco,power_mw,24.8097
+encap_pipe_eco,setup_slack_ns,0.112052
 encap_pipe_eco,synth_cells,26254
 encap_pipe_eco,timed_endpoints,11658
-encap_pipe_eco,wire_length_um,330554
+encap_pipe_eco,wire_length_um,333699
 quinag_encap,bench_cycles,6773
 quinag_encap,bench_latency_max_cycles,7
 quinag_encap,bench_latency_min_cycles,7

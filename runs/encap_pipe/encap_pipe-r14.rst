@@ -100,4 +100,11 @@ cause not examined; it stays within the 50 ps limit. The sign-off's ``frozen``,
 applicable in this run (``record`` writes the figures instead of comparing
 them).
 
+The machine was replaced once more, and the partition flow ran again from
+synthesis at commit de2697d at 8 threads a stage, 22:09 to 23:18 UTC on
+2026-12-26, inside ``make -j4 signoff SIGNOFF="signoff run --record"
+SIGNOFF_BARS=``: global route +88.0 ps and +5.5 ps, final +111.0 ps and
++6.4 ps, as above. Its ``make signoff-partition`` with ``--record`` (23:18 to
+23:51 UTC) passed 28 checks and wrote runs/signoff.csv rows equal to these.
+
 Picture: encap_pipe-r14-final.png.
