@@ -421,11 +421,13 @@ partition draws its own workload power at its M6 pins, and each SRAM counts
 Open items
 ----------
 
-The design is not signed off in full. On the RTL of commit 386fb62 all four
-levels pass ``signoff``: the partition (run encap_pipe-r11), its fill-byte
-ECO (run encap_pipe_eco-r3), the top (run quinag_encap-r15) and the ECO top
-(run quinag_encap_eco-r6). One of the project's own checks fails, and
-signoff/pending holds it as the project's row ``project:view-hold``.
+The design is not signed off in full. On the RTL of commit 386fb62 the
+partition (run encap_pipe-r14) and its fill-byte ECO (run encap_pipe_eco-r5)
+pass ``signoff`` on their current layouts, and the top (run quinag_encap-r15)
+and the ECO top (run quinag_encap_eco-r6) pass it on the earlier partition
+layouts, runs encap_pipe-r11 and encap_pipe_eco-r3. One of the project's own
+checks fails on those tops, and signoff/pending holds it as the project's row
+``project:view-hold``.
 
 .. list-table::
    :header-rows: 1
@@ -434,12 +436,12 @@ signoff/pending holds it as the project's row ``project:view-hold``.
    * - Item
      - State
    * - Hold through the partition views
-     - ``make view-hold`` and ``make view-hold-eco`` fail on the current layouts (run quinag_encap-r15 with run encap_pipe-r11's views, and the ECO top quinag_encap_eco-r6): the ``hdr_valid`` outputs read hold up to 13.30 ps worse through the views than flat at FF, 10 ``scan_out`` up to 4.70 ps, and header outputs up to 1.32 ps better at SS (1.52 ps in the ECO top) (section Hold through the partition's timing views). A chip that times the top through the views sees ``hdr_valid`` pessimistic and the header outputs up to 1.52 ps optimistic at SS.
+     - ``make view-hold`` and ``make view-hold-eco`` fail on the signed-off tops (run quinag_encap-r15 with run encap_pipe-r11's views, and the ECO top quinag_encap_eco-r6): the ``hdr_valid`` outputs read hold up to 13.30 ps worse through the views than flat at FF, 10 ``scan_out`` up to 4.70 ps, and header outputs up to 1.32 ps better at SS (1.52 ps in the ECO top). Run encap_pipe-r14's views, with every output's buffer at its pin, pass the check in r15's netlist (section Hold through the partition's timing views). The top laid out on those views (run quinag_encap-r16) has not yet been through ``make view-hold`` or ``signoff``.
    * - Releases
      - Release 1.0 (commit 020302e) and release 1.1 (commit fd70a9f) were built from an empty build folder with ``make signoff``, on RTL before commit 386fb62. Release 1.1 is not signed off, because ``make view-hold`` and ``make view-hold-eco`` failed in it. No release has been built on the current RTL. ``make handoff`` ran on the current layouts (run quinag_encap-r15 and its ECO top), and all eight self-contained SDCs read back with worst slacks equal to the project's SDC at SS, TT and FF.
 
-The partition's IR drop is 0.49% at 24.7 mW against its 1.0% share (run
-encap_pipe-r11). The top's is 1.14% at 116.52 mW against its 1.5% share
+The partition's IR drop is 0.37% at 24.75 mW against its 1.0% share (run
+encap_pipe-r14). The top's is 1.14% at 116.52 mW against its 1.5% share
 (run quinag_encap-r15; VSS at ``u_slab_table``, VDD 0.98%).
 
 Deliverables

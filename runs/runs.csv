@@ -82,3 +82,6 @@ encap_pipe-r14,encap_pipe,final (flow report),111.0,0.0,6.4,,0,,35d005f (whole f
 encap_pipe-r14,encap_pipe,signoff,113.4,0.0,4.8,0,0,3662.6,35d005f (SIGNOFF PASS 28 with --record; IR drop 0.37%; port skew 27.5 ps at SS),644
 encap_pipe_eco-r4,encap_pipe,ECO signoff,,,,,,,35d005f on r14's routed partition (SIGNOFF FAIL 27 passed with --record; electrical: scan input of u_output.header_data[264] 323.1 ps at SS against 320 after the eco stage's route moved its untouched net),
 encap_pipe_eco-r5,encap_pipe,ECO signoff,112.1,0.0,9.6,0,0,3720.5,de2697d with the eco stage's 15% slew margin on r14's routed partition (SIGNOFF PASS 28 with --record; 42 slew buffers; worst slew 276.0 ps at SS),653
+quinag_encap-r16,quinag_encap,global_route,-12.9,-23.6,-6.6,,,,de2697d (whole top flow on encap_pipe-r14's views; -205.4 ps before the repair; port_hold to s_axi_awready),
+quinag_encap-r16,quinag_encap,route (extracted),29.0,0.0,-50.7,,20,,de2697d (route on 12 threads 75.5 min; hold -46.2 ps at SS; read_data[5] to s_axi_rdata[5]),
+quinag_encap-r16,quinag_encap,eco round 1 (three sessions),-1.1,-1.1,0.7,,0,,de2697d (324 cells; stops on pipe1_wr_data[216]/SE and hdr3_data[107]/SE each listed the register's nets for a new session; third session 0 markers after 21 passes; flat timing PASS),

@@ -1,0 +1,81 @@
+quinag_encap-r16: the top on the views of partition run encap_pipe-r14
+======================================================================
+
+Run r16 lays out the top from synthesis on the RTL and constraints of commit
+386fb62 with the views of partition run encap_pipe-r14 (every output's buffer
+at its pin, early delays 0.7 ps short), inside ``make -j4 signoff
+SIGNOFF="signoff run --record" SIGNOFF_BARS=`` started at commit de2697d;
+commit f914307, made while it ran, changes only the ECO partition's flow.
+The flow's thread counts: 8 a stage, 12 for the route stage and the ECO
+rounds. The top's own flow inputs equal run r15's; only the partition views
+differ.
+
+A first try of this run, at commit 35d005f, reached the same global-route
+figures (below) and was in its route stage, 58 markers after 14 passes, when
+the machine was replaced and the build folder with it. This run started
+again from synthesis on 2026-12-26.
+
+Stage times (scripts/stage_times.py on the build's logs, UTC): synthesis to
+global route 23:15 to 23:47 (tree stage 7.6 minutes, global route 8.4),
+route stage 23:48 to 01:03 (75.5 minutes; r15: 118), first ECO round 01:03
+to 02:47 in three sessions, second ECO round from 02:47.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r15 (on r11's views)
+     - r16
+   * - Global placement: setup at SS, hold at FF
+     - not recorded
+     - +57.5 ps, -1.3 ps
+   * - Tree stage: setup at SS, hold at FF
+     - +2.2 ps, +10.0 ps
+     - +1.2 ps, +10.0 ps
+   * - Global route before its repair: setup at SS
+     - -160.4 ps, TNS -3,938 ps
+     - -205.4 ps, TNS -5,040.5 ps
+   * - Global route after its repair: setup at SS, hold at SS and FF
+     - -37.2 ps, not recorded, -4.5 ps
+     - -12.9 ps (``port_hold``, ``core_clk``, to ``s_axi_awready``, ``axi_clk``), -2.9 ps, -6.6 ps
+   * - Extracted route: setup at SS, hold at SS and FF
+     - +11.9 ps, -43.0 ps, -37.2 ps
+     - +29.0 ps, -46.2 ps, -50.7 ps (``read_data[5]`` to ``s_axi_rdata[5]``)
+
+The route stage's router markers by pass: 7,844, 2,320, 2,639, 1,118, 551,
+336, 237, 201, 159, 149, 110, 73, 58, 58, 26, 24, 24, 24, 24, 20, 20 (21
+passes; r15: 38 after 20). The ECO rounds route the rest.
+
+The first ECO round set the clock pads of the register groups again on the
+extracted wires, split 9 drivers over the slew limit, inserted 66 buffers in
+57 nets for slew and 164 hold buffers, and resized 4 cells: 324 cells added
+or resized and 586 nets to route again. Its router stopped on a register pin
+without an access point (DRT-1231) twice, each time listing the register's
+nets for a new session, which removed their wires ahead of its route, as in
+run r15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round, session
+     - Time (UTC)
+     - Router markers by pass
+   * - 1, first
+     - 01:03 to 01:18
+     - a stop in the first pass on ``pipe1_wr_data[216]`` (SE)
+   * - 1, second
+     - 01:18 to 01:50
+     - 2,882, 265, then a stop on ``hdr3_data[107]`` (SE)
+   * - 1, third
+     - 01:50 to 02:47
+     - 2,887, 271, 189, 60, 37, 28, 26, 26, 10, then 10 to 1 over 11 passes, 0 after 21 passes
+
+On the first round's extracted wires, before round 2: setup -1.1 ps at SS
+(``port_hold`` to ``s_axi_awready``), hold +14.9 ps at SS and +0.7 ps at FF
+(``s_axi_wdata[19]`` to ``u_axi_port.write_data[19]``); flat timing passed,
+with no register 4.0 ps or more worse flat than through the views (r15: +2.3
+ps at FF before round 2). Round 2 inserted 425 hold buffers against the
+10 ps hold margin (r15: 157), 3 buffers for slew and split 1 driver: 432
+cells added or resized and 865 nets to route again. Its first session
+stopped on ``pipe1_wr_data[216]`` (SE) after 03:03 and listed the register's
+5 nets; the second session was routing at 03:31.

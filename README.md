@@ -6,7 +6,7 @@ The routed top of run quinag_encap-r15 (second ECO round), the top signed
 off on the current RTL: the four partition sites in a row with 12 um
 channels between them, the west region with the four shared SRAMs, and the
 monitor keep-out on the north edge above site 2. The routed partition on
-the current RTL is in runs/encap_pipe/encap_pipe-r11-final.png; release
+the current RTL is in runs/encap_pipe/encap_pipe-r14-final.png; release
 1.0's partition and top are in runs/encap_pipe/release-1.0-final.png and
 runs/quinag_encap/quinag_encap-r11-final.png.
 
@@ -44,30 +44,35 @@ quinag_encap-r5):
 
 ## Targets and results
 
-The partition's figures come from run encap_pipe-r11 (commit 386fb62, the
-RTL that keeps table writes around a core reset, `make signoff-partition`
-with `--record`, record runs/encap_pipe/encap_pipe-r11.rst), and the
-fill-byte ECO's from run encap_pipe_eco-r3 on its layout (`make eco-signoff`
-with `--record`). The top's figures come from run quinag_encap-r15 on the
-same RTL and on r11's views (layout of commit cae2752, two ECO rounds, `make
-signoff-top` with `--record`, record runs/quinag_encap/quinag_encap-r15.rst)
-and the ECO top's from run quinag_encap_eco-r6 on it (`make eco-top`, `make
-eco-top-signoff` with `--record`). Figures in parentheses are earlier runs'
-as named: r10, eco-r2, r14 and eco-r5 are the layouts of release 1.1, on
-the RTL before commit 386fb62.
+The partition's figures come from run encap_pipe-r14 (every output's buffer
+at its pin, flow of commit c62c73f, `make signoff-partition` with
+`--record`, record runs/encap_pipe/encap_pipe-r14.rst), and the fill-byte
+ECO's from run encap_pipe_eco-r5 on its layout (commit f914307, `make
+eco-signoff` with `--record`, record runs/encap_pipe/encap_pipe_eco-r5.rst).
+The top's figures come from run quinag_encap-r15, laid out on the views of
+the earlier partition run encap_pipe-r11 on the same RTL (layout of commit
+cae2752, two ECO rounds, `make signoff-top` with `--record`, record
+runs/quinag_encap/quinag_encap-r15.rst), and the ECO top's from run
+quinag_encap_eco-r6 on it with run encap_pipe_eco-r3 (`make eco-top`, `make
+eco-top-signoff` with `--record`). The top run on r14's views,
+quinag_encap-r16, is not yet signed off (section Status). Rows that name
+r11 or eco-r3 are those runs' figures, signed off the same way. Figures in
+parentheses are earlier runs' of the same level, as named: the partition's
+r10 and eco-r2 and the top's r14 and eco-r5 are the layouts of release 1.1,
+on the RTL before commit 386fb62.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 record per cycle per pipe | 1.0 (lowest of the four pipes) | bench `workload` |
 | Latency | fixed, at most 10 cycles | 7 cycles, minimum and maximum | bench `workload` |
-| Partition setup, SS, 1.0 ns | slack 0 or more | +103.6 ps, `core_rst_n` to `u_input.write_valid` (r10: +70.6 ps, `first_bank[3]` to the address of `u_profile1`) | encap_pipe-r11 |
-| Partition hold, FF | slack 0 or more | +10.0 ps, `profile_write_data[153]` to `profile_write_data[237]` (r10: +5.8 ps, `profile_write_data[2]` to `hdr_data[470]`) | encap_pipe-r11 |
-| Partition cells | about 28,000 | 26,182 synthesized, 30,752 placed (632 hold cells; r10: 26,141, 30,810 and 682) | encap_pipe-r11 |
-| Partition layers | M1 to M6 | signals on M2 to M6, power pins on M6, no DRC or router marker | encap_pipe-r11 |
-| Partition IR drop | 1.0% of the 2.5% | 0.49% at 24.7 mW (r10: 0.37%) | encap_pipe-r11 |
-| Partition port register skew | within 50 ps | 17.9 ps at SS, 15.3 ps at TT, 13.3 ps at FF in func (r10: 31.1 ps) | encap_pipe-r11 |
-| ECO cell area | at most 1.03 times the baseline | 1.0121 (3,711.73 against 3,657.07 um2; eco-r2 on r10: 1.0149) | encap_pipe_eco-r3 |
-| ECO timing | slack 0 or more | setup +104.2 ps at SS, `core_rst_n` to `u_input.write_valid`; hold +10.0 ps at FF, `profile_write_data[153]` to `profile_write_data[237]` (eco-r2: +83.5 ps, +10.3 ps) | encap_pipe_eco-r3 |
+| Partition setup, SS, 1.0 ns | slack 0 or more | +113.4 ps, `core_rst_n` to `u_input.write_valid` (r11: +103.6 ps) | encap_pipe-r14 |
+| Partition hold, FF | slack 0 or more | +4.8 ps, `ptr_tag[5]` to `lookup_tag[5]` (r11: +10.0 ps, `profile_write_data[153]` to `profile_write_data[237]`) | encap_pipe-r14 |
+| Partition cells | about 28,000 | 26,182 synthesized, 30,796 placed (644 hold cells; r11: 26,182, 30,752 and 632) | encap_pipe-r14 |
+| Partition layers | M1 to M6 | signals on M2 to M6, power pins on M6, no DRC or router marker | encap_pipe-r14 |
+| Partition IR drop | 1.0% of the 2.5% | 0.37% at 24.75 mW (r11: 0.49%) | encap_pipe-r14 |
+| Partition port register skew | within 50 ps | 27.5 ps at SS, 24.7 ps at TT, 22.8 ps at FF in func, `hdr_data[33]` (r11: 17.9 ps at SS) | encap_pipe-r14 |
+| ECO cell area | at most 1.03 times the baseline | 1.0145 (3,720.54 against 3,662.63 um2; eco-r3 on r11: 1.0121) | encap_pipe_eco-r5 |
+| ECO timing | slack 0 or more | setup +112.1 ps at SS, `core_rst_n` to `u_input.write_valid`; hold +9.6 ps at FF, `record_data[104]` to `record_bytes[104]` (eco-r3: +104.2 ps, +10.0 ps) | encap_pipe_eco-r5 |
 | SRAM clock advance | 70 to 120 ps at SS, 35 ps or more at FF | partition 81.6 to 96.2 ps at SS, 41.5 to 58.5 ps at FF; top 86.2 to 94.1 ps at SS, 91.7 to 96.8 ps at FF (r14: 83.8 to 97.8 and 92.3 to 98.5 ps) | encap_pipe-r8, quinag_encap-r15 |
 | SRAM power | 3 mW each | 3 mW each with `macro_mw` at both levels | encap_pipe-r8, quinag_encap-r11 |
 | SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r8, quinag_encap-r11 |
@@ -84,31 +89,38 @@ the RTL before commit 386fb62.
 | Top routing | M1 to M7, no violation | no router marker, DRC passes | quinag_encap-r15 |
 | Top IR drop | 1.5% of the 2.5% | 1.14% at 116.52 mW (r14: 1.14% at 116.58 mW) | quinag_encap-r15 |
 | Flat timing, both levels | met at all four sites | met: func at FF +6.8 ps hold, +222.0 ps setup; func at SS +29.9 ps setup, +29.2 ps hold; shift +7.5 ps hold at FF (r14: +5.8, +36.3, +11.0 ps) | `make flat-timing` on quinag_encap-r15 and encap_pipe-r11 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 78 lines and 21 branches, top 387 and 189) | encap_pipe-r11, quinag_encap-r15 |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch); the top's survivor is the spare profile bit `u_pipe0.u_input.write_data[231]` stuck at 0, which no output shows | encap_pipe-r11, quinag_encap-r15, quinag_encap_eco-r6 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 78 lines and 21 branches, top 387 and 189) | encap_pipe-r14, quinag_encap-r15 |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch); the top's survivor is the spare profile bit `u_pipe0.u_input.write_data[231]` stuck at 0, which no output shows | encap_pipe-r14, quinag_encap-r15, quinag_encap_eco-r6 |
 | ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +29.4 ps at SS, the top's path; hold +10.0 ps at FF, `ptr0_addr[4]` to `pipe0_ptr_addr[4]`; flat func at FF +8.1 ps hold (+6.9 ps before its repair), func at SS +29.4 ps setup, shift +10.7 ps hold at FF (eco-r5: +36.2, +10.1, +10.3 ps) | quinag_encap_eco-r6, `make flat-timing-eco` |
 | ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 18 cells added (eco-r5: 51 hold buffers); no router marker, DRC and LVS pass; IR drop 1.14% at 116.76 mW | quinag_encap_eco-r6 |
 | Subsystem hold cells and cell area (release 1.1 goals) | at most half of release 1.0's hold buffers, at most 0.97 times its cell area | baseline 4,087 hold cells (0.226 of 18,090), 17,455.16 um2 (0.950); ECO 4,121 (0.224 of 18,362), 17,675.64 um2 (0.950) | `make subsystem-goals` on encap_pipe-r11, quinag_encap-r15, encap_pipe_eco-r3, quinag_encap_eco-r6 |
-| Sign-off | SIGNOFF PASS at every level, and every check of the project's own passing | not met. On the mended RTL every level gives SIGNOFF PASS with `--record` (partition 28 checks, ECO partition 28, top 29, ECO top 29), but `make view-hold` and `make view-hold-eco` fail (signoff/pending). Release 1.1 is not signed off: `make view-hold` fails in it, and its RTL loses table writes around a core reset | encap_pipe-r11, encap_pipe_eco-r3, quinag_encap-r15, quinag_encap_eco-r6, release-1.1 |
+| Sign-off | SIGNOFF PASS at every level, and every check of the project's own passing | not met. On the mended RTL every level gives SIGNOFF PASS with `--record` (partition r14 28 checks, ECO partition eco-r5 28; top r15 29 and ECO top eco-r6 29, laid out on the earlier partition r11 and its ECO eco-r3), but `make view-hold` and `make view-hold-eco` fail on those tops, and the top laid out on r14's views is not yet signed off (signoff/pending). Release 1.1 is not signed off: `make view-hold` fails in it, and its RTL loses table writes around a core reset | encap_pipe-r14, encap_pipe_eco-r5, quinag_encap-r15, quinag_encap_eco-r6, release-1.1 |
 
 ## Status
 
 The design is not signed off in full. On the RTL of commit 386fb62, which
 mended two faults that lost table writes around a core reset and gave the
 crossing paths between `axi_clk` and `core_clk` a 20 ps clock pin offset,
-all four levels give SIGNOFF PASS with `--record`: the partition (run
-encap_pipe-r11), its fill-byte ECO (run encap_pipe_eco-r3), the top (run
-quinag_encap-r15) and the ECO top (run quinag_encap_eco-r6). `make
-flat-timing`, `make flat-timing-eco`, `make clock-groups`, `make
-scan-shift`, `make floorplan-checks` and `make fourstate` pass on these
-layouts. `make view-hold` and `make view-hold-eco`, two of the project's own
-checks, fail, as signoff/pending lists in the row `project:view-hold`: the
-partition's `hdr_valid` outputs read hold up to 13.3 ps worse through r11's
-timing views than flat at FF (the bound is 2 ps), and header outputs up to
-1.32 ps better at SS. So the sign-off target of the table above, which also
-asks every check of the project's own to pass, is not met. No release has
-been built on the mended RTL. Release 1.1 (commit fd70a9f) is not signed
-off either: its RTL has both faults, and `make view-hold` fails in it.
+the partition and its fill-byte ECO give SIGNOFF PASS with `--record` on
+their current layouts: run encap_pipe-r14, whose output buffers stand at
+their pins, and run encap_pipe_eco-r5 on it. The top and the ECO top give
+SIGNOFF PASS with `--record` on the earlier partition layouts: run
+quinag_encap-r15 on run encap_pipe-r11's views and run quinag_encap_eco-r6
+with run encap_pipe_eco-r3 (layout of commit cae2752). `make flat-timing`,
+`make flat-timing-eco`, `make clock-groups`, `make scan-shift`, `make
+floorplan-checks` and `make fourstate` pass on those tops. `make view-hold`
+and `make view-hold-eco`, two of the project's own checks, fail on them, as
+signoff/pending lists in the row `project:view-hold`: through r11's views the
+partition's `hdr_valid` outputs read hold up to 13.3 ps worse than flat at FF
+(the bound is 2 ps), and header outputs up to 1.32 ps better at SS. The
+views of r14 pass `make view-hold` in r15's netlist; the top laid out on
+them, run quinag_encap-r16 (record runs/quinag_encap/quinag_encap-r16.rst),
+was in its second ECO round when this was written, and neither `make
+view-hold` nor `signoff` has run on it.
+So the sign-off target of the table above, which also asks every check of
+the project's own to pass, is not met. No release has been built on the
+mended RTL. Release 1.1 (commit fd70a9f) is not signed off either: its RTL
+has both faults, and `make view-hold` fails in it.
 
 Release 1.0 is made, at commit 020302e, from one `make signoff` in a clean
 checkout with an empty build folder (section Release 1.0). Release 1.1 is
