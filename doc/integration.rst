@@ -247,10 +247,10 @@ all four sites, 2,392 paths a case). It fails where a view reads more than
 (run quinag_encap-r11 and its ECO), with the partition named, then four on
 run quinag_encap-r14 and its ECO top quinag_encap_eco-r5 (commit bb23ca5),
 then four on run quinag_encap-r15 and its ECO top quinag_encap_eco-r6
-(commit cae2752). The last rows time the netlist and parasitics of run r15's
-top, laid out on run r11's views, with the later partitions' netlists,
-parasitics and views (commit c62c73f), since no top has yet been laid out on
-them:
+(commit cae2752). The next rows time the netlist and parasitics of run
+r15's top, laid out on run r11's views, with the later partitions' netlists,
+parasitics and views (commit c62c73f), and the last two run quinag_encap-r16,
+the top laid out on run r14's views (commit de2697d):
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +380,16 @@ them:
      - 1.27 ps (``scan_out[11]``)
      - 0
      - 0
+   * - r14, early delays 0.7 ps short, in top r16 laid out on them, FF
+     - none (-0.69 ps)
+     - 1.44 ps (``scan_out[2]`` of ``u_pipe1``)
+     - 0
+     - 0
+   * - r14, early delays 0.7 ps short, in top r16, SS
+     - none (-0.10 ps)
+     - 0.93 ps (``hdr_valid`` of ``u_pipe0``)
+     - 0
+     - 0
 
 The r8 views of commit 8264395 were written in a session whose tables came
 out near the underated delays, so their faults did not show on that layout;
@@ -389,10 +399,11 @@ wires around each port: at SS the top's net behind a header output shields
 part of its capacitance, which the table counts whole. The current views
 (run encap_pipe-r14) read the median output 0.89 ps worse than flat at FF
 and 0.34 ps worse at SS in top r15's netlist, and every output path within
-the check's bounds, so ``make view-hold`` passes there. It has not yet run on
-a top laid out on these views (README, section Status). Inputs never read
-better through the views than flat, and up to 49.6 ps worse at FF and 79.8 ps
-at SS where the top drives a slow slew (``u_pipe3/wr_data[78]``).
+the check's bounds. In run quinag_encap-r16, the top laid out on them,
+every output reads 0.69 to 1.44 ps worse at FF and 0.10 to 0.93 ps worse at
+SS, none better, and ``make view-hold`` passes. Inputs never read better
+through the views than flat, and up to 51.2 ps worse at FF and 85.9 ps at SS
+in r16 where the top drives a slow slew (``u_pipe3/wr_data[35]``).
 Hold into the top is still also checked flat (``make flat-timing``), which
 reads the partitions' netlists and parasitics with coupling capacitance kept.
 
@@ -436,7 +447,7 @@ checks fails on those tops, and signoff/pending holds it as the project's row
    * - Item
      - State
    * - Hold through the partition views
-     - ``make view-hold`` and ``make view-hold-eco`` fail on the signed-off tops (run quinag_encap-r15 with run encap_pipe-r11's views, and the ECO top quinag_encap_eco-r6): the ``hdr_valid`` outputs read hold up to 13.30 ps worse through the views than flat at FF, 10 ``scan_out`` up to 4.70 ps, and header outputs up to 1.32 ps better at SS (1.52 ps in the ECO top). Run encap_pipe-r14's views, with every output's buffer at its pin, pass the check in r15's netlist (section Hold through the partition's timing views). The top laid out on those views (run quinag_encap-r16) has not yet been through ``make view-hold`` or ``signoff``.
+     - ``make view-hold`` and ``make view-hold-eco`` fail on the signed-off tops (run quinag_encap-r15 with run encap_pipe-r11's views, and the ECO top quinag_encap_eco-r6): the ``hdr_valid`` outputs read hold up to 13.30 ps worse through the views than flat at FF, 10 ``scan_out`` up to 4.70 ps, and header outputs up to 1.32 ps better at SS (1.52 ps in the ECO top). Run encap_pipe-r14's views, with every output's buffer at its pin, pass the check in r15's netlist (section Hold through the partition's timing views). In the top laid out on those views (run quinag_encap-r16) ``make view-hold`` passes; that top and its ECO top are not yet signed off.
    * - Releases
      - Release 1.0 (commit 020302e) and release 1.1 (commit fd70a9f) were built from an empty build folder with ``make signoff``, on RTL before commit 386fb62. Release 1.1 is not signed off, because ``make view-hold`` and ``make view-hold-eco`` failed in it. No release has been built on the current RTL. ``make handoff`` ran on the current layouts (run quinag_encap-r15 and its ECO top), and all eight self-contained SDCs read back with worst slacks equal to the project's SDC at SS, TT and FF.
 

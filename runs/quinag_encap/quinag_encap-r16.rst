@@ -77,5 +77,30 @@ with no register 4.0 ps or more worse flat than through the views (r15: +2.3
 ps at FF before round 2). Round 2 inserted 425 hold buffers against the
 10 ps hold margin (r15: 157), 3 buffers for slew and split 1 driver: 432
 cells added or resized and 865 nets to route again. Its first session
-stopped on ``pipe1_wr_data[216]`` (SE) after 03:03 and listed the register's
-5 nets; the second session was routing at 03:31.
+stopped on ``pipe1_wr_data[216]`` (SE) at 03:03 and listed the register's 5
+nets; the second session (03:03 to 03:45) routed to 0 markers after 7 passes
+(507, 51, 45, 6, 3, 3, 0). The final stage (03:45 to 03:52) reads setup
++14.3 ps at SS (``port_hold`` to ``s_axi_awready``) and hold +14.9 ps at SS
+and +6.1 ps at FF (``s_axi_wdata[19]`` to ``u_axi_port.write_data[19]``),
+with 18,886 cells. Views 03:52 to 03:54.
+
+Checks on this layout
+---------------------
+
+The project's checks inside the same ``make -j4 signoff``, on r16 with run
+encap_pipe-r14's netlist, parasitics and views:
+
+- ``make view-hold``: **VIEW HOLD PASS** at both corners (04:04 to 04:17
+  UTC), 3,600 hold paths a corner. Every partition output reads worse
+  through the views than flat, none better: at FF 0.69 to 1.44 ps
+  (``scan_out[2]`` of ``u_pipe1`` at the top's ``scan_out[6]`` the most, and
+  the ``hdr_valid`` outputs of the other three sites 1.42 to 1.43 ps), at SS
+  0.10 to 0.93 ps. Inputs read 1.19 to 51.15 ps worse at FF and 2.10 to
+  85.87 ps at SS (``u_pipe3/wr_data[35]`` the most), none better.
+- ``make flat-timing``: PASS at all four sites; func at SS setup +14.3 ps,
+  hold +14.9 ps; func at FF hold +6.8 ps, setup +221.4 ps; shift hold
+  +10.0 ps at FF and +24.9 ps at SS.
+- ``make clock-groups``: PASS, all 34 groups within 12.1 ps of the sites at
+  SS (``west_plain``) and 13.6 ps at FF (``north_u_pipe3_plain``).
+- ``make floorplan-checks``, ``make scan-shift`` (24 chains, 4,113 flops)
+  and ``make fourstate``: PASS.

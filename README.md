@@ -113,10 +113,13 @@ and `make view-hold-eco`, two of the project's own checks, fail on them, as
 signoff/pending lists in the row `project:view-hold`: through r11's views the
 partition's `hdr_valid` outputs read hold up to 13.3 ps worse than flat at FF
 (the bound is 2 ps), and header outputs up to 1.32 ps better at SS. The
-views of r14 pass `make view-hold` in r15's netlist; the top laid out on
-them, run quinag_encap-r16 (record runs/quinag_encap/quinag_encap-r16.rst),
-was in its second ECO round when this was written, and neither `make
-view-hold` nor `signoff` has run on it.
+views of r14 pass `make view-hold` in r15's netlist and in run
+quinag_encap-r16, the top laid out on them (record
+runs/quinag_encap/quinag_encap-r16.rst): every partition output reads 0.69
+to 1.44 ps worse than flat at FF and 0.10 to 0.93 ps worse at SS, none
+better. `make flat-timing`, `make clock-groups`, `make scan-shift` and `make
+floorplan-checks` pass on r16 as well. R16 and its ECO top are not yet
+signed off, and `make view-hold-eco` has not run on them.
 So the sign-off target of the table above, which also asks every check of
 the project's own to pass, is not met. No release has been built on the
 mended RTL. Release 1.1 (commit fd70a9f) is not signed off either: its RTL
