@@ -102,5 +102,6 @@ encap_pipe-r14's netlist, parasitics and views:
   +10.0 ps at FF and +24.9 ps at SS.
 - ``make clock-groups``: PASS, all 34 groups within 12.1 ps of the sites at
   SS (``west_plain``) and 13.6 ps at FF (``north_u_pipe3_plain``).
-- ``make floorplan-checks``, ``make scan-shift`` (24 chains, 4,113 flops)
-  and ``make fourstate``: PASS.
+- ``make floorplan-checks`` and ``make scan-shift`` (24 chains, 4,113
+  flops): PASS. ``make fourstate``, a bench on the RTL, passed in the same
+  build at 22:09.
