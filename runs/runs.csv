@@ -85,3 +85,6 @@ encap_pipe_eco-r5,encap_pipe,ECO signoff,112.1,0.0,9.6,0,0,3720.5,de2697d with t
 quinag_encap-r16,quinag_encap,global_route,-12.9,-23.6,-6.6,,,,de2697d (whole top flow on encap_pipe-r14's views; -205.4 ps before the repair; port_hold to s_axi_awready),
 quinag_encap-r16,quinag_encap,route (extracted),29.0,0.0,-50.7,,20,,de2697d (route on 12 threads 75.5 min; hold -46.2 ps at SS; read_data[5] to s_axi_rdata[5]),
 quinag_encap-r16,quinag_encap,eco round 1 (three sessions),-1.1,-1.1,0.7,,0,,de2697d (324 cells; stops on pipe1_wr_data[216]/SE and hdr3_data[107]/SE each listed the register's nets for a new session; third session 0 markers after 21 passes; flat timing PASS),
+quinag_encap-r16,quinag_encap,final (eco round 2),14.3,0.0,6.1,0,0,,de2697d (425 hold and 3 slew buffers and 1 split driver; second session 0 markers after 7 passes; make view-hold PASS: outputs 0.69 to 1.44 ps worse at FF and 0.10 to 0.93 ps at SS; flat timing clock-groups floorplan-checks scan-shift PASS),
+quinag_encap-r16,quinag_encap,signoff (make signoff-top with --record),14.3,0.0,6.1,0,0,2769.6,de2697d (SIGNOFF PASS 29; power 116.58 mW; IR drop 1.14%; worst data slew 0.3194 ns),1398
+quinag_encap_eco-r7,quinag_encap,eco_hold on quinag_encap-r16 with encap_pipe_eco-r5,14.2,0.0,8.5,0,0,,de2697d (37 hold buffers; router 0 markers after 4 passes; flat timing PASS; view-hold-eco FAIL at SS: 168 header outputs up to 0.43 ps better; sign-off not ended when recorded),

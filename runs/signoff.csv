@@ -42,19 +42,19 @@ quinag_encap,bench_latency_min_cycles,7
 quinag_encap,bench_records_per_cycle,1
 quinag_encap,bench_workload_end_ns,6747
 quinag_encap,bench_workload_start_ns,4347
-quinag_encap,cell_area_um2,2826.87
+quinag_encap,cell_area_um2,2769.57
 quinag_encap,core_area_um2,152261
 quinag_encap,die_area_um2,154086
 quinag_encap,excepted_endpoints,48
 quinag_encap,exceptions,4
-quinag_encap,hold_slack_ns,0.007523
+quinag_encap,hold_slack_ns,0.00605
 quinag_encap,latency_spread_cycles,0
 quinag_encap,period_ns,1
-quinag_encap,power_mw,116.521
-quinag_encap,setup_slack_ns,0.02994
+quinag_encap,power_mw,116.578
+quinag_encap,setup_slack_ns,0.014322
 quinag_encap,synth_cells,11393
-quinag_encap,timed_endpoints,25360
-quinag_encap,wire_length_um,501417
+quinag_encap,timed_endpoints,25356
+quinag_encap,wire_length_um,484625
 quinag_encap_eco,bench_cycles,6773
 quinag_encap_eco,bench_latency_max_cycles,7
 quinag_encap_eco,bench_latency_min_cycles,7

@@ -105,3 +105,71 @@ encap_pipe-r14's netlist, parasitics and views:
 - ``make floorplan-checks`` and ``make scan-shift`` (24 chains, 4,113
   flops): PASS. ``make fourstate``, a bench on the RTL, passed in the same
   build at 22:09.
+
+Sign-off
+--------
+
+``make signoff-top`` with ``--record`` inside the same build (03:54 to
+05:23 UTC, 4 cores, beside the ECO top's build and sign-off): **SIGNOFF
+PASS**, 29 checks passed (not applicable: frozen, antenna, rebuilt, faults,
+record). Its rows replace run r15's in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r15 (on r11's views)
+     - r16
+   * - Setup, func, SS
+     - +29.9 ps
+     - +14.3 ps, ``site_sel[2]`` to ``pipe3_wr_data[189]``
+   * - Setup, shift, SS
+     - +3,868.0 ps
+     - +3,849.3 ps, ``scan_in[22]`` to ``pipe3_ptr_tag[14]``
+   * - Hold, FF, both modes
+     - +7.5 ps
+     - +6.05 ps, ``u_pipe3/hdr_data[412]`` to ``hdr3_data[412]``; +14.9 ps at SS
+   * - Hold cells (scripts/hold_buffers.py)
+     - 1,559
+     - 1,398: 866 between the sites' header outputs and the header registers (122, 267, 181, 296 by site), 153 register to register
+   * - Placed cells, cell area
+     - 19,326, 2,826.9 um2
+     - 18,887, 2,769.6 um2
+   * - Power, IR drop
+     - 116.52 mW, 1.14%
+     - 116.58 mW, 1.14% (VSS at ``u_slab_table``; VDD 1.00%)
+   * - Port register skew, func, ``core_clk``
+     - 9.7 ps at SS, 12.1 ps at TT, 20.2 ps at FF
+     - 12.6 ps at SS, 11.3 ps at TT, 19.6 ps at FF (``axi_clk``: 2.5 ps)
+   * - Clock slew at TT
+     - 36.8 ps
+     - 35.2 ps
+   * - Worst data slew at SS
+     - 0.316 ns
+     - 0.3194 ns at ``_09404_/Y`` (limit 0.32 ns)
+
+Path excerpts: quinag_encap-r16-setup-func-SS.txt,
+quinag_encap-r16-hold-func-FF.txt and the shift pair beside them. Picture:
+quinag_encap-r16-final.png.
+
+ECO top on r16
+--------------
+
+``make eco-top`` (run quinag_encap_eco-r7) on r16's final database with the ECO partition of run
+encap_pipe_eco-r5 (03:54 to 05:00 UTC): before its repair flat timing read
+hold -0.7 ps at FF (``u_pipe3``); the repair inserted 37 hold buffers (the
+worst -1.48 ps at ``hdr3_data[264]`` with the flat gaps), 74 nets were
+routed again, and the router reached 0 markers after 4 passes (92, 58, 58,
+0). Its final report: setup +14.2 ps at SS, hold +8.5 ps at FF, 18,923
+cells. ``make flat-timing-eco``: PASS.
+
+``make view-hold-eco``: **VIEW HOLD FAIL** at SS. 168 of the 2,392 output
+paths read hold better through the ECO partition's views than flat by more
+than 0.05 ps, all header data outputs, up to 0.43 ps (``hdr2_data[237]``,
+launched by ``u_output.header_fill[5]`` of ``u_pipe2``); the most worse is
+0.97 ps. The FF half did not run inside the build, since the target stops at
+the first failure; run by hand (``make view-hold-func-fast`` with the ECO
+builds, 05:19 to 05:30 UTC) it passes: every output 0.58 to 1.50 ps worse
+than flat, none better. The cause of the
+optimistic reading of the ECO partition's views, which the baseline's views
+do not show on the same top, has not been examined.

@@ -1,9 +1,9 @@
 # Quinag-ENCAP
 
-![quinag_encap, routed (run quinag_encap-r15)](runs/quinag_encap/quinag_encap-r15-final.png)
+![quinag_encap, routed (run quinag_encap-r16)](runs/quinag_encap/quinag_encap-r16-final.png)
 
-The routed top of run quinag_encap-r15 (second ECO round), the top signed
-off on the current RTL: the four partition sites in a row with 12 um
+The routed top of run quinag_encap-r16 (second ECO round), the top signed
+off on the current RTL and partition: the four partition sites in a row with 12 um
 channels between them, the west region with the four shared SRAMs, and the
 monitor keep-out on the north edge above site 2. The routed partition on
 the current RTL is in runs/encap_pipe/encap_pipe-r14-final.png; release
@@ -49,14 +49,13 @@ at its pin, flow of commit c62c73f, `make signoff-partition` with
 `--record`, record runs/encap_pipe/encap_pipe-r14.rst), and the fill-byte
 ECO's from run encap_pipe_eco-r5 on its layout (commit f914307, `make
 eco-signoff` with `--record`, record runs/encap_pipe/encap_pipe_eco-r5.rst).
-The top's figures come from run quinag_encap-r15, laid out on the views of
-the earlier partition run encap_pipe-r11 on the same RTL (layout of commit
-cae2752, two ECO rounds, `make signoff-top` with `--record`, record
-runs/quinag_encap/quinag_encap-r15.rst), and the ECO top's from run
-quinag_encap_eco-r6 on it with run encap_pipe_eco-r3 (`make eco-top`, `make
-eco-top-signoff` with `--record`). The top run on r14's views,
-quinag_encap-r16, is not yet signed off (section Status). Rows that name
-r11 or eco-r3 are those runs' figures, signed off the same way. Figures in
+The top's figures come from run quinag_encap-r16, laid out on r14's views
+(`make signoff-top` with `--record`, record
+runs/quinag_encap/quinag_encap-r16.rst). The ECO top's rows come from run
+quinag_encap_eco-r6, on the earlier top r15 and partition ECO eco-r3 (layout
+of commit cae2752, `make eco-top-signoff` with `--record`); the ECO top on
+r16 is not yet signed off (section Status). Rows that name
+r11, r15 or eco-r3 are those runs' figures, signed off the same way. Figures in
 parentheses are earlier runs' of the same level, as named: the partition's
 r10 and eco-r2 and the top's r14 and eco-r5 are the layouts of release 1.1,
 on the RTL before commit 386fb62.
@@ -80,46 +79,41 @@ on the RTL before commit 386fb62.
 | Top outline | about 2.2 wide per 1 high, at most 155,600 um2 | 582.336 x 264.600 um (2.20), 154,086.1 um2 | quinag_encap-r15 |
 | Channels between sites | at most 12 um | 11.66 um | quinag_encap-r15, `make floorplan-checks` |
 | Monitor keep-out | no cells, no M1 to M7 wires | no cells, no pin, blockages on M1 to M7 | quinag_encap-r15, `make floorplan-checks` |
-| Top register groups against the sites | within 20 ps at SS and FF | all 34 within 16.0 ps at SS and 15.3 ps at FF (r14: 38 groups, 13.3 and 13.9 ps) | quinag_encap-r15, `make clock-groups` |
-| Top port register skew | within 50 ps | 9.7 ps at SS, 12.1 ps at TT, 20.2 ps at FF (r14: 11.7, 12.1, 19.7 ps) | quinag_encap-r15 |
-| Top clock slew | at most 60 ps at TT | 36.8 ps (r14: 31.9 ps) | quinag_encap-r15 |
-| Top setup, routed, sign-off | slack 0 or more | func +29.9 ps at SS, `queue_occupied` to `ce_in` of `u_profile_shadow1` (r14: +36.3 ps); shift +3,868.0 ps at SS, `scan_in[22]` to `pipe3_ptr_tag[14]` | quinag_encap-r15 |
-| Top hold, routed, sign-off | slack 0 or more | +7.5 ps at FF in both modes, `read_done` (`core_clk`) to `s_axi_rdata[25]` (`axi_clk`) with the crossing's 28 ps hold uncertainty; `core_clk` alone +9.7 ps, `ptr0_addr[4]` to `pipe0_ptr_addr[4]`; +29.2 ps at SS (r14: +9.2 ps at FF) | quinag_encap-r15 |
-| Top hold buffers | fewer | 1,559 hold cells (r14: 1,721) | quinag_encap-r15, `make hold-buffers` |
-| Top routing | M1 to M7, no violation | no router marker, DRC passes | quinag_encap-r15 |
-| Top IR drop | 1.5% of the 2.5% | 1.14% at 116.52 mW (r14: 1.14% at 116.58 mW) | quinag_encap-r15 |
-| Flat timing, both levels | met at all four sites | met: func at FF +6.8 ps hold, +222.0 ps setup; func at SS +29.9 ps setup, +29.2 ps hold; shift +7.5 ps hold at FF (r14: +5.8, +36.3, +11.0 ps) | `make flat-timing` on quinag_encap-r15 and encap_pipe-r11 |
+| Top register groups against the sites | within 20 ps at SS and FF | all 34 within 12.1 ps at SS and 13.6 ps at FF (r15: 16.0 and 15.3 ps) | quinag_encap-r16, `make clock-groups` |
+| Top port register skew | within 50 ps | 12.6 ps at SS, 11.3 ps at TT, 19.6 ps at FF (r15: 9.7, 12.1, 20.2 ps) | quinag_encap-r16 |
+| Top clock slew | at most 60 ps at TT | 35.2 ps (r15: 36.8 ps) | quinag_encap-r16 |
+| Top setup, routed, sign-off | slack 0 or more | func +14.3 ps at SS, `site_sel[2]` to `pipe3_wr_data[189]` (r15: +29.9 ps); shift +3,849.3 ps at SS, `scan_in[22]` to `pipe3_ptr_tag[14]` | quinag_encap-r16 |
+| Top hold, routed, sign-off | slack 0 or more | +6.05 ps at FF in both modes, `u_pipe3/hdr_data[412]` to `hdr3_data[412]`; +14.9 ps at SS (r15: +7.5 ps at FF) | quinag_encap-r16 |
+| Top hold buffers | fewer | 1,398 hold cells (r15: 1,559) | quinag_encap-r16, scripts/hold_buffers.py |
+| Top routing | M1 to M7, no violation | no router marker, DRC passes | quinag_encap-r16 |
+| Top IR drop | 1.5% of the 2.5% | 1.14% at 116.58 mW (r15: 1.14% at 116.52 mW) | quinag_encap-r16 |
+| Flat timing, both levels | met at all four sites | met: func at FF +6.8 ps hold, +221.4 ps setup; func at SS +14.3 ps setup, +14.9 ps hold; shift +10.0 ps hold at FF (r15: +6.8, +29.9, +7.5 ps) | `make flat-timing` on quinag_encap-r16 and encap_pipe-r14 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 78 lines and 21 branches, top 387 and 189) | encap_pipe-r14, quinag_encap-r15 |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch); the top's survivor is the spare profile bit `u_pipe0.u_input.write_data[231]` stuck at 0, which no output shows | encap_pipe-r14, quinag_encap-r15, quinag_encap_eco-r6 |
 | ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +29.4 ps at SS, the top's path; hold +10.0 ps at FF, `ptr0_addr[4]` to `pipe0_ptr_addr[4]`; flat func at FF +8.1 ps hold (+6.9 ps before its repair), func at SS +29.4 ps setup, shift +10.7 ps hold at FF (eco-r5: +36.2, +10.1, +10.3 ps) | quinag_encap_eco-r6, `make flat-timing-eco` |
 | ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 18 cells added (eco-r5: 51 hold buffers); no router marker, DRC and LVS pass; IR drop 1.14% at 116.76 mW | quinag_encap_eco-r6 |
 | Subsystem hold cells and cell area (release 1.1 goals) | at most half of release 1.0's hold buffers, at most 0.97 times its cell area | baseline 4,087 hold cells (0.226 of 18,090), 17,455.16 um2 (0.950); ECO 4,121 (0.224 of 18,362), 17,675.64 um2 (0.950) | `make subsystem-goals` on encap_pipe-r11, quinag_encap-r15, encap_pipe_eco-r3, quinag_encap_eco-r6 |
-| Sign-off | SIGNOFF PASS at every level, and every check of the project's own passing | not met. On the mended RTL every level gives SIGNOFF PASS with `--record` (partition r14 28 checks, ECO partition eco-r5 28; top r15 29 and ECO top eco-r6 29, laid out on the earlier partition r11 and its ECO eco-r3), but `make view-hold` and `make view-hold-eco` fail on those tops, and the top laid out on r14's views is not yet signed off (signoff/pending). Release 1.1 is not signed off: `make view-hold` fails in it, and its RTL loses table writes around a core reset | encap_pipe-r14, encap_pipe_eco-r5, quinag_encap-r15, quinag_encap_eco-r6, release-1.1 |
+| Sign-off | SIGNOFF PASS at every level, and every check of the project's own passing | not met. On the mended RTL the partition r14, its ECO eco-r5 and the top r16 laid out on r14's views give SIGNOFF PASS with `--record` (28, 28 and 29 checks), and `make view-hold` passes on r16; the ECO top on r16 is not yet signed off and `make view-hold-eco` fails on it at SS (signoff/pending). The last ECO top signed off, eco-r6, lies on the earlier r15 and eco-r3. Release 1.1 is not signed off: `make view-hold` fails in it, and its RTL loses table writes around a core reset | encap_pipe-r14, encap_pipe_eco-r5, quinag_encap-r16, quinag_encap_eco-r6, release-1.1 |
 
 ## Status
 
 The design is not signed off in full. On the RTL of commit 386fb62, which
 mended two faults that lost table writes around a core reset and gave the
 crossing paths between `axi_clk` and `core_clk` a 20 ps clock pin offset,
-the partition and its fill-byte ECO give SIGNOFF PASS with `--record` on
-their current layouts: run encap_pipe-r14, whose output buffers stand at
-their pins, and run encap_pipe_eco-r5 on it. The top and the ECO top give
-SIGNOFF PASS with `--record` on the earlier partition layouts: run
-quinag_encap-r15 on run encap_pipe-r11's views and run quinag_encap_eco-r6
-with run encap_pipe_eco-r3 (layout of commit cae2752). `make flat-timing`,
-`make flat-timing-eco`, `make clock-groups`, `make scan-shift`, `make
-floorplan-checks` and `make fourstate` pass on those tops. `make view-hold`
-and `make view-hold-eco`, two of the project's own checks, fail on them, as
-signoff/pending lists in the row `project:view-hold`: through r11's views the
-partition's `hdr_valid` outputs read hold up to 13.3 ps worse than flat at FF
-(the bound is 2 ps), and header outputs up to 1.32 ps better at SS. The
-views of r14 pass `make view-hold` in r15's netlist and in run
-quinag_encap-r16, the top laid out on them (record
-runs/quinag_encap/quinag_encap-r16.rst): every partition output reads 0.69
-to 1.44 ps worse than flat at FF and 0.10 to 0.93 ps worse at SS, none
-better. `make flat-timing`, `make clock-groups`, `make scan-shift` and `make
-floorplan-checks` pass on r16 as well. R16 and its ECO top are not yet
-signed off, and `make view-hold-eco` has not run on them.
+three levels give SIGNOFF PASS with `--record` on their current layouts: the
+partition (run encap_pipe-r14, whose output buffers stand at their pins), its
+fill-byte ECO (run encap_pipe_eco-r5) and the top laid out on r14's views
+(run quinag_encap-r16, record runs/quinag_encap/quinag_encap-r16.rst). `make
+view-hold` passes on r16: every partition output reads hold 0.69 to 1.44 ps
+worse through the views than flat at FF and 0.10 to 0.93 ps worse at SS,
+none better. `make flat-timing`, `make clock-groups`, `make scan-shift` and
+`make floorplan-checks` pass on r16. The ECO top on r16 with eco-r5 passes
+`make flat-timing-eco`, but `make view-hold-eco` fails on it at SS: 168
+header outputs read up to 0.43 ps better through eco-r5's views than flat,
+against the check's 0.05 ps (signoff/pending, row `project:view-hold`). That
+ECO top's sign-off had not ended when this was written. The last ECO top
+signed off, run quinag_encap_eco-r6, lies on the earlier top r15 and ECO
+partition eco-r3, laid out on r11's views, on which both view checks fail.
 So the sign-off target of the table above, which also asks every check of
 the project's own to pass, is not met. No release has been built on the
 mended RTL. Release 1.1 (commit fd70a9f) is not signed off either: its RTL
