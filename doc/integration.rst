@@ -439,10 +439,9 @@ Open items
 
 The design is not signed off in full. On the RTL of commit 386fb62 the
 partition (run encap_pipe-r14), its fill-byte ECO (run encap_pipe_eco-r5)
-and the top laid out on r14's views (run quinag_encap-r16) pass ``signoff``;
-the last ECO top to pass it (run quinag_encap_eco-r6) lies on the earlier
-top r15 and ECO partition eco-r3. One of the project's own checks fails on
-the ECO tops, and signoff/pending holds it as the project's row
+the top laid out on r14's views (run quinag_encap-r16) and its ECO top (run
+quinag_encap_eco-r7) pass ``signoff``. One of the project's own checks fails
+on the ECO top, and signoff/pending holds it as the project's row
 ``project:view-hold``.
 
 .. list-table::
@@ -452,7 +451,7 @@ the ECO tops, and signoff/pending holds it as the project's row
    * - Item
      - State
    * - Hold through the partition views
-     - ``make view-hold`` and ``make view-hold-eco`` fail on the signed-off tops (run quinag_encap-r15 with run encap_pipe-r11's views, and the ECO top quinag_encap_eco-r6): the ``hdr_valid`` outputs read hold up to 13.30 ps worse through the views than flat at FF, 10 ``scan_out`` up to 4.70 ps, and header outputs up to 1.32 ps better at SS (1.52 ps in the ECO top). Run encap_pipe-r14's views, with every output's buffer at its pin, pass the check in r15's netlist (section Hold through the partition's timing views). In the top laid out on those views (run quinag_encap-r16, SIGNOFF PASS) ``make view-hold`` passes. In its ECO top, with run encap_pipe_eco-r5, ``make view-hold-eco`` fails at SS: 168 header outputs read up to 0.43 ps better than flat, a cause not examined, and that ECO top is not yet signed off.
+     - ``make view-hold`` and ``make view-hold-eco`` fail on the signed-off tops (run quinag_encap-r15 with run encap_pipe-r11's views, and the ECO top quinag_encap_eco-r6): the ``hdr_valid`` outputs read hold up to 13.30 ps worse through the views than flat at FF, 10 ``scan_out`` up to 4.70 ps, and header outputs up to 1.32 ps better at SS (1.52 ps in the ECO top). Run encap_pipe-r14's views, with every output's buffer at its pin, pass the check in r15's netlist (section Hold through the partition's timing views). In the top laid out on those views (run quinag_encap-r16, SIGNOFF PASS) ``make view-hold`` passes. In its ECO top, with run encap_pipe_eco-r5, ``make view-hold-eco`` fails at SS: 168 header outputs read up to 0.43 ps better than flat, a cause not examined, though that ECO top (run quinag_encap_eco-r7) gives SIGNOFF PASS.
    * - Releases
      - Release 1.0 (commit 020302e) and release 1.1 (commit fd70a9f) were built from an empty build folder with ``make signoff``, on RTL before commit 386fb62. Release 1.1 is not signed off, because ``make view-hold`` and ``make view-hold-eco`` failed in it. No release has been built on the current RTL. ``make handoff`` ran on the current layouts (run quinag_encap-r15 and its ECO top), and all eight self-contained SDCs read back with worst slacks equal to the project's SDC at SS, TT and FF.
 

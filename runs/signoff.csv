@@ -61,16 +61,16 @@ quinag_encap_eco,bench_latency_min_cycles,7
 quinag_encap_eco,bench_records_per_cycle,1
 quinag_encap_eco,bench_workload_end_ns,6747
 quinag_encap_eco,bench_workload_start_ns,4347
-quinag_encap_eco,cell_area_um2,2828.71
+quinag_encap_eco,cell_area_um2,2773.35
 quinag_encap_eco,core_area_um2,152261
 quinag_encap_eco,die_area_um2,154086
 quinag_encap_eco,excepted_endpoints,48
 quinag_encap_eco,exceptions,4
-quinag_encap_eco,hold_slack_ns,0.009952
+quinag_encap_eco,hold_slack_ns,0.008499
 quinag_encap_eco,latency_spread_cycles,0
 quinag_encap_eco,period_ns,1
-quinag_encap_eco,power_mw,116.76
-quinag_encap_eco,setup_slack_ns,0.02938
+quinag_encap_eco,power_mw,116.804
+quinag_encap_eco,setup_slack_ns,0.014209
 quinag_encap_eco,synth_cells,11393
-quinag_encap_eco,timed_endpoints,25360
-quinag_encap_eco,wire_length_um,501425
+quinag_encap_eco,timed_endpoints,25356
+quinag_encap_eco,wire_length_um,484636

@@ -170,6 +170,16 @@ launched by ``u_output.header_fill[5]`` of ``u_pipe2``); the most worse is
 0.97 ps. The FF half did not run inside the build, since the target stops at
 the first failure; run by hand (``make view-hold-func-fast`` with the ECO
 builds, 05:19 to 05:30 UTC) it passes: every output 0.58 to 1.50 ps worse
-than flat, none better. The cause of the
+than flat, none better.
+
+``make eco-top-signoff`` with ``--record`` (05:00 to 05:34 UTC, 12 cores,
+tree at commit de2697d with the ECO stage of f914307): **SIGNOFF PASS**, 29
+checks passed (not applicable: lock, antenna, rebuilt, faults, record; the
+checkout's lock comparison passed first). Setup +14.2 ps at SS
+(``site_sel[2]`` to ``pipe3_wr_data[189]``), hold +8.5 ps at FF
+(``u_pipe3/hdr_data[45]`` to ``hdr3_data[45]``), 18,924 cells,
+2,773.35 um2, 116.80 mW, IR drop 1.14%. Its rows replace run
+quinag_encap_eco-r6's in runs/signoff.csv. ``make subsystem-goals`` and
+``make handoff`` had not run on these layouts when this was written. The cause of the
 optimistic reading of the ECO partition's views, which the baseline's views
 do not show on the same top, has not been examined.

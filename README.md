@@ -93,7 +93,7 @@ on the RTL before commit 386fb62.
 | ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +29.4 ps at SS, the top's path; hold +10.0 ps at FF, `ptr0_addr[4]` to `pipe0_ptr_addr[4]`; flat func at FF +8.1 ps hold (+6.9 ps before its repair), func at SS +29.4 ps setup, shift +10.7 ps hold at FF (eco-r5: +36.2, +10.1, +10.3 ps) | quinag_encap_eco-r6, `make flat-timing-eco` |
 | ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 18 cells added (eco-r5: 51 hold buffers); no router marker, DRC and LVS pass; IR drop 1.14% at 116.76 mW | quinag_encap_eco-r6 |
 | Subsystem hold cells and cell area (release 1.1 goals) | at most half of release 1.0's hold buffers, at most 0.97 times its cell area | baseline 4,087 hold cells (0.226 of 18,090), 17,455.16 um2 (0.950); ECO 4,121 (0.224 of 18,362), 17,675.64 um2 (0.950) | `make subsystem-goals` on encap_pipe-r11, quinag_encap-r15, encap_pipe_eco-r3, quinag_encap_eco-r6 |
-| Sign-off | SIGNOFF PASS at every level, and every check of the project's own passing | not met. On the mended RTL the partition r14, its ECO eco-r5 and the top r16 laid out on r14's views give SIGNOFF PASS with `--record` (28, 28 and 29 checks), and `make view-hold` passes on r16; the ECO top on r16 is not yet signed off and `make view-hold-eco` fails on it at SS (signoff/pending). The last ECO top signed off, eco-r6, lies on the earlier r15 and eco-r3. Release 1.1 is not signed off: `make view-hold` fails in it, and its RTL loses table writes around a core reset | encap_pipe-r14, encap_pipe_eco-r5, quinag_encap-r16, quinag_encap_eco-r6, release-1.1 |
+| Sign-off | SIGNOFF PASS at every level, and every check of the project's own passing | not met. On the mended RTL the partition r14, its ECO eco-r5 and the top r16 laid out on r14's views give SIGNOFF PASS with `--record` (28, 28 and 29 checks), and `make view-hold` passes on r16; the ECO top on r16 (eco-r7) also gives SIGNOFF PASS, but `make view-hold-eco` fails on it at SS (signoff/pending). Release 1.1 is not signed off: `make view-hold` fails in it, and its RTL loses table writes around a core reset | encap_pipe-r14, encap_pipe_eco-r5, quinag_encap-r16, quinag_encap_eco-r6, release-1.1 |
 
 ## Status
 
@@ -111,9 +111,11 @@ none better. `make flat-timing`, `make clock-groups`, `make scan-shift` and
 `make flat-timing-eco`, but `make view-hold-eco` fails on it at SS: 168
 header outputs read up to 0.43 ps better through eco-r5's views than flat,
 against the check's 0.05 ps (signoff/pending, row `project:view-hold`). That
-ECO top's sign-off had not ended when this was written. The last ECO top
-signed off, run quinag_encap_eco-r6, lies on the earlier top r15 and ECO
-partition eco-r3, laid out on r11's views, on which both view checks fail.
+ECO top, run quinag_encap_eco-r7, gives SIGNOFF PASS with `--record`
+(setup +14.2 ps at SS, hold +8.5 ps at FF; record
+runs/quinag_encap/quinag_encap-r16.rst); its table rows above still give
+the earlier ECO top eco-r6. `make subsystem-goals` and `make handoff` have
+not run on these layouts.
 So the sign-off target of the table above, which also asks every check of
 the project's own to pass, is not met. No release has been built on the
 mended RTL. Release 1.1 (commit fd70a9f) is not signed off either: its RTL
