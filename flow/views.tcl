@@ -111,6 +111,7 @@ foreach pin [dict keys $checked] {
 # late tables of the outputs and the first two loads of each table's index
 set tables {}
 set indexes {}
+set full_indexes {}
 foreach pin [dict keys $clocked] {
   lassign [dict get $clocked $pin] first last
   set table ""
@@ -123,6 +124,7 @@ foreach pin [dict keys $clocked] {
         error "output $pin has a $table table without two rising loads: $loads"
       }
       dict set indexes $pin $table $loads
+      dict set full_indexes $pin $table [lmap load [split [lindex [regexp -inline {"([^"]*)"} $line] 1] ,] {string trim $load}]
     } elseif {$table ne "" && [regexp {^          values\("([^"]*)"\);$} $line -> values]} {
       dict set tables $pin $table [split $values ,]
     }
@@ -177,6 +179,106 @@ foreach pin $pins {
     dict set early_arrivals $pin $edge [get_property $port_pin arrival_min_$edge]
   }
 }
+
+# An output launched by more than one register, such as the fill-byte ECO's
+# header outputs (data, fill and mask registers into one OAI21), may leave by
+# other gates on its early path than on its late one, and its early delay then
+# grows with the load at a rate of its own. Moved by the early path's gain at
+# no load alone, the late table read hold through the views of run
+# encap_pipe_eco-r5 up to 0.43 ps better than flat timing at SS, at 6.4 fF of
+# top load. For those outputs the early less the late path's growth with the
+# load is measured at each point of the table's index and added to the early
+# delays and slews below. OpenSTA drops a port net's wire capacitance once a
+# load is set on the port, so each load is set on top of the wire's own
+# capacitance, read from the extracted parasitics, and the growth counts from
+# the wire alone.
+set multi_launch {}
+foreach pin $pins {
+  set starts [get_fanin -to [get_ports $pin] -startpoints_only -flat]
+  if {![llength $starts]} {
+    error "output $pin has no startpoint"
+  }
+  if {[llength [lsort -unique [lmap start $starts {get_full_name [get_cells -of_objects $start]}]]] > 1} {
+    dict set multi_launch $pin 1
+  }
+}
+set load_gains {}
+if {[dict size $multi_launch]} {
+  # wire capacitance of each output's net, in fF, from the parasitics
+  set handle [open $::env(OUT_DIR)/$::env(LEVEL)_$corner.spef]
+  set names {}
+  set wire_caps {}
+  set unit ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+1\s+PF$} $line]} {
+      set unit 1000.0
+    } elseif {[regexp {^\*(\d+)\s+(\S+)$} $line -> id name]} {
+      dict set names $id [string map {\\ ""} $name]
+    } elseif {[regexp {^\*D_NET\s+\*(\d+)\s+(\S+)$} $line -> id cap] && [dict exists $names $id]} {
+      set name [dict get $names $id]
+      if {[dict exists $multi_launch $name]} {
+        if {$unit eq ""} {
+          error "the parasitics give no *C_UNIT of 1 PF before the nets"
+        }
+        dict set wire_caps $name [expr {$cap * $unit}]
+      }
+    }
+  }
+  close $handle
+  foreach pin [dict keys $multi_launch] {
+    if {![dict exists $wire_caps $pin]} {
+      error "output $pin has no net in the extracted parasitics"
+    }
+  }
+  set index_loads {0}
+  dict for {pin table_indexes} $full_indexes {
+    if {![dict exists $multi_launch $pin]} continue
+    dict for {table loads} $table_indexes {
+      lappend index_loads {*}$loads
+    }
+  }
+  set measured {}
+  foreach load [lsort -real -unique $index_loads] {
+    foreach pin [dict keys $multi_launch] {
+      set_load [expr {$load + [dict get $wire_caps $pin]}] [get_ports $pin]
+    }
+    foreach pin [dict keys $multi_launch] {
+      set port_pin [sta::get_port_pin [get_ports $pin]]
+      foreach edge {rise fall} {
+        set values {}
+        foreach property [list arrival_min_$edge arrival_max_$edge slew_min_$edge slew_max_$edge] {
+          set value [get_property $port_pin $property]
+          if {![string is double -strict $value]} {
+            error "output $pin has no $property at a load of $load fF"
+          }
+          lappend values $value
+        }
+        dict set measured $pin $edge $load $values
+      }
+    }
+  }
+  # early less late growth from the wire alone to each index point
+  foreach pin [dict keys $multi_launch] {
+    foreach edge {rise fall} {
+      lassign [dict get $measured $pin $edge 0] early0 late0 early_slew0 late_slew0
+      foreach table [list cell_$edge ${edge}_transition] {
+        set gains {}
+        foreach load [dict get $full_indexes $pin $table] {
+          lassign [dict get $measured $pin $edge [lsearch -exact -real -inline [dict keys [dict get $measured $pin $edge]] $load]] \
+            early late early_slew late_slew
+          if {$table eq "cell_$edge"} {
+            lappend gains [expr {($early - $early0) - ($late - $late0)}]
+          } else {
+            lappend gains [expr {($early_slew - $early_slew0) - ($late_slew - $late_slew0)}]
+          }
+        }
+        dict set load_gains $pin $table $gains
+      }
+    }
+  }
+}
+puts "views: [dict size $multi_launch] outputs launched by more than one register"
+
 set buffer_delays {}
 set_delay_calculator lumped_cap
 foreach clock_pin $clock_pins {
@@ -225,8 +327,16 @@ foreach pin $pins {
     dict set tables $pin cell_$edge $delays
     dict set tables $pin ${edge}_transition $slews
     set shift [expr {$early - [dict get $buffer_delays $related $clock_edge] - $late - $early_guard}]
-    dict set early_tables $pin ${edge}_transition [lmap slew $slews {expr {$slew + $early_slew - $late_slew}}]
-    dict set early_tables $pin cell_$edge [lmap delay $delays {expr {$delay + min($shift, 0.0)}}]
+    set early_slews [lmap slew $slews {expr {$slew + $early_slew - $late_slew}}]
+    set early_delays [lmap delay $delays {expr {$delay + min($shift, 0.0)}}]
+    if {[dict exists $load_gains $pin]} {
+      set early_slews [lmap slew $early_slews gain [dict get $load_gains $pin ${edge}_transition] {expr {$slew + $gain}}]
+      set early_delays [lmap early $early_delays gain [dict get $load_gains $pin cell_$edge] delay $delays {
+        expr {min($early + $gain, $delay)}
+      }]
+    }
+    dict set early_tables $pin ${edge}_transition $early_slews
+    dict set early_tables $pin cell_$edge $early_delays
   }
 }
 
