@@ -103,8 +103,8 @@ each fix. Every testbench run named there passes on the RTL.
    * - E1
      - Hold timed through the partition's timing view. The view holds one clock-to-output table an output, from the late path, so the top read ``hdr_data[37]`` hold 15.4 ps better than flat timing at FF, and the ECO partition's header outputs up to 138.7 ps better.
      - high
-     - The views stage adds an early group to each output and derates the inputs' hold margins (see E7 for its tables), and sets the early delays 0.7 ps short. Each output's buffer stands at its pin, and no output pin stands over a macro (commit c62c73f): with run encap_pipe-r11's views, whose ``hdr_valid`` buffer lay 116 um from its pin, the top read that output 13.30 ps worse than flat at FF. ``make view-hold`` compares hold through the views with flat timing at every partition output. With run encap_pipe-r14's views it passes both in run quinag_encap-r15's netlist and parasitics (at FF every output 0.68 to 1.86 ps worse than flat, at SS 0.08 to 1.27 ps) and in run quinag_encap-r16, the top laid out on those views (0.69 to 1.44 ps and 0.10 to 0.93 ps). R16 gives SIGNOFF PASS. Open: in its ECO top with run encap_pipe_eco-r5, ``make view-hold-eco`` reads 168 header outputs up to 0.43 ps better than flat at SS (a cause not examined), though that ECO top gives SIGNOFF PASS; the item stands in signoff/pending as the project's row ``project:view-hold``.
-     - tests/test_view_hold.py (the late-only view fails); ``make view-hold`` (doc/integration.rst, section Hold through the partition's timing views); runs encap_pipe-r12, encap_pipe-r14 and quinag_encap-r16
+     - The views stage adds an early group to each output and derates the inputs' hold margins (see E7 for its tables), and sets the early delays 0.7 ps short. Each output's buffer stands at its pin, and no output pin stands over a macro (commit c62c73f): with run encap_pipe-r11's views, whose ``hdr_valid`` buffer lay 116 um from its pin, the top read that output 13.30 ps worse than flat at FF. ``make view-hold`` compares hold through the views with flat timing at every partition output. With run encap_pipe-r14's views it passes both in run quinag_encap-r15's netlist and parasitics (at FF every output 0.68 to 1.86 ps worse than flat, at SS 0.08 to 1.27 ps) and in run quinag_encap-r16, the top laid out on those views (0.69 to 1.44 ps and 0.10 to 0.93 ps). R16 gives SIGNOFF PASS. At an output launched by more than one register (the fill-byte ECO's header data outputs, whose data, fill and mask registers meet in one OAI21) the early table also takes the early path's own growth with the load, measured by the views stage (commit 8fb97f0); moved by the early gain at no load alone, run encap_pipe_eco-r5's views read 168 header outputs up to 0.43 ps better than flat at SS in the ECO top. With run encap_pipe_eco-r6's views ``make view-hold-eco`` passes in the ECO top laid out on them (run quinag_encap_eco-r8: 0.69 to 1.49 ps worse at FF, 0.02 to 1.03 ps worse at SS, none better).
+     - tests/test_view_hold.py (the late-only view fails); ``make view-hold`` (doc/integration.rst, section Hold through the partition's timing views); runs encap_pipe-r12, encap_pipe-r14, encap_pipe_eco-r6, quinag_encap-r16 and quinag_encap_eco-r8
    * - E2
      - The partition's global-route stage repaired hold to 22 ps, the routed 10 ps plus a 12 ps guard for the move to the extracted wires, and added 1,846 buffers on endpoints already at +7.5 ps. The move has no bias (-0.7 ps median at FF), only spread.
      - medium

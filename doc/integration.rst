@@ -219,7 +219,15 @@ slew that it measures with no load and no derates: the delays are scaled to
 the measured arrival at no load, the slews moved to the port's. The early
 delays are measured with the clock pin driven by a ``BUFx8``, as the top
 drives each partition pin, with that buffer's own delay taken off, and set
-0.7 ps short. Outputs carry no capacitance of their own, since their arcs
+0.7 ps short. The early table is the late one moved by the early path's gain
+at no load, except at an output launched by more than one register (the
+fill-byte ECO's header data outputs, where the data, fill and mask registers
+meet in one OAI21): there the early path may leave by other gates than the
+late one and grow with the load at a rate of its own, so the views stage
+measures the early less the late growth at each load of the table's index
+and adds it to the early delays and slews. OpenSTA drops a port net's wire
+capacitance once a load is set on the port, so each load is set on top of
+the wire's own capacitance. Outputs carry no capacitance of their own, since their arcs
 already hold the net inside the partition, and the SDC's port loads are left
 out of the session.
 
@@ -249,8 +257,11 @@ run quinag_encap-r14 and its ECO top quinag_encap_eco-r5 (commit bb23ca5),
 then four on run quinag_encap-r15 and its ECO top quinag_encap_eco-r6
 (commit cae2752). The next rows time the netlist and parasitics of run
 r15's top, laid out on run r11's views, with the later partitions' netlists,
-parasitics and views (commit c62c73f), and the last three run quinag_encap-r16,
-the top laid out on run r14's views, and its ECO top (commit de2697d):
+parasitics and views (commit c62c73f). The next three run quinag_encap-r16,
+the top laid out on run r14's views, and its ECO top quinag_encap_eco-r7
+(commit de2697d), the next two the views of commit 8fb97f0 (run
+encap_pipe_eco-r6) in eco-r7's netlist and parasitics, and the last two the
+ECO top laid out on them (run quinag_encap_eco-r8):
 
 .. list-table::
    :header-rows: 1
@@ -390,10 +401,35 @@ the top laid out on run r14's views, and its ECO top (commit de2697d):
      - 0.93 ps (``hdr_valid`` of ``u_pipe0``)
      - 0
      - 0
-   * - ECO of r14 (eco-r5), in the ECO top on r16, SS
+   * - ECO of r14 (eco-r5), in the ECO top on r16 (eco-r7), FF
+     - none (-0.58 ps)
+     - 1.50 ps (``hdr0_data[508]``)
+     - 0
+     - 0
+   * - ECO of r14 (eco-r5), in the ECO top on r16 (eco-r7), SS
      - 0.43 ps (``hdr2_data[237]``)
      - 0.97 ps (``hdr2_data[503]``)
      - 168
+     - 0
+   * - ECO of r14 with the early growth measured at outputs of more than one register (eco-r6, commit 8fb97f0), in eco-r7, FF
+     - none (-0.69 ps)
+     - 1.49 ps (``hdr0_data[508]``)
+     - 0
+     - 0
+   * - eco-r6, in eco-r7, SS
+     - none (-0.02 ps)
+     - 1.03 ps (``hdr2_data[503]``)
+     - 0
+     - 0
+   * - eco-r6, in the ECO top eco-r8 laid out on them, FF
+     - none (-0.69 ps)
+     - 1.49 ps (``hdr0_data[508]``)
+     - 0
+     - 0
+   * - eco-r6, in eco-r8, SS
+     - none (-0.02 ps)
+     - 1.03 ps (``hdr2_data[503]``)
+     - 0
      - 0
 
 The r8 views of commit 8264395 were written in a session whose tables came
@@ -406,7 +442,10 @@ part of its capacitance, which the table counts whole. The current views
 and 0.34 ps worse at SS in top r15's netlist, and every output path within
 the check's bounds. In run quinag_encap-r16, the top laid out on them,
 every output reads 0.69 to 1.44 ps worse at FF and 0.10 to 0.93 ps worse at
-SS, none better, and ``make view-hold`` passes. Inputs never read better
+SS, none better, and ``make view-hold`` passes. In its ECO top (run
+quinag_encap_eco-r8, with the ECO partition's views of run
+encap_pipe_eco-r6) every output reads 0.69 to 1.49 ps worse at FF and 0.02
+to 1.03 ps worse at SS, none better, and ``make view-hold-eco`` passes. Inputs never read better
 through the views than flat, and up to 51.2 ps worse at FF and 85.9 ps at SS
 in r16 where the top drives a slow slew (``u_pipe3/wr_data[35]``).
 Hold into the top is still also checked flat (``make flat-timing``), which
@@ -437,12 +476,14 @@ partition draws its own workload power at its M6 pins, and each SRAM counts
 Open items
 ----------
 
-The design is not signed off in full. On the RTL of commit 386fb62 the
-partition (run encap_pipe-r14), its fill-byte ECO (run encap_pipe_eco-r5)
-the top laid out on r14's views (run quinag_encap-r16) and its ECO top (run
-quinag_encap_eco-r7) pass ``signoff``. One of the project's own checks fails
-on the ECO top, and signoff/pending holds it as the project's row
-``project:view-hold``.
+The current layouts are signed off level by level. On the RTL of commit
+386fb62 the partition (run encap_pipe-r14), its fill-byte ECO (run
+encap_pipe_eco-r6), the top laid out on r14's views (run quinag_encap-r16)
+and its ECO top (run quinag_encap_eco-r8) pass ``signoff``, and the
+project's own checks pass on them, ``make view-hold`` and ``make
+view-hold-eco`` among them (section Hold through the partition's timing
+views). signoff/pending is empty. What stays open is a release built in one
+run:
 
 .. list-table::
    :header-rows: 1
@@ -450,14 +491,12 @@ on the ECO top, and signoff/pending holds it as the project's row
 
    * - Item
      - State
-   * - Hold through the partition views
-     - ``make view-hold`` and ``make view-hold-eco`` fail on the signed-off tops (run quinag_encap-r15 with run encap_pipe-r11's views, and the ECO top quinag_encap_eco-r6): the ``hdr_valid`` outputs read hold up to 13.30 ps worse through the views than flat at FF, 10 ``scan_out`` up to 4.70 ps, and header outputs up to 1.32 ps better at SS (1.52 ps in the ECO top). Run encap_pipe-r14's views, with every output's buffer at its pin, pass the check in r15's netlist (section Hold through the partition's timing views). In the top laid out on those views (run quinag_encap-r16, SIGNOFF PASS) ``make view-hold`` passes. In its ECO top, with run encap_pipe_eco-r5, ``make view-hold-eco`` fails at SS: 168 header outputs read up to 0.43 ps better than flat, a cause not examined, though that ECO top (run quinag_encap_eco-r7) gives SIGNOFF PASS.
    * - Releases
-     - Release 1.0 (commit 020302e) and release 1.1 (commit fd70a9f) were built from an empty build folder with ``make signoff``, on RTL before commit 386fb62. Release 1.1 is not signed off, because ``make view-hold`` and ``make view-hold-eco`` failed in it. No release has been built on the current RTL. ``make handoff`` ran on the current layouts (run quinag_encap-r15 and its ECO top), and all eight self-contained SDCs read back with worst slacks equal to the project's SDC at SS, TT and FF.
+     - Release 1.0 (commit 020302e) and release 1.1 (commit fd70a9f) were built from an empty build folder with ``make signoff``, on RTL before commit 386fb62. Release 1.1 is not signed off, because ``make view-hold`` and ``make view-hold-eco`` failed in it. No release has been built on the current RTL. ``make handoff`` ran on the current layouts (runs quinag_encap-r16 and quinag_encap_eco-r8), and all eight self-contained SDCs read back with worst slacks equal to the project's SDC at SS, TT and FF.
 
 The partition's IR drop is 0.37% at 24.75 mW against its 1.0% share (run
-encap_pipe-r14). The top's is 1.14% at 116.52 mW against its 1.5% share
-(run quinag_encap-r15; VSS at ``u_slab_table``, VDD 0.98%).
+encap_pipe-r14). The top's is 1.14% at 116.58 mW against its 1.5% share
+(run quinag_encap-r16; VSS at ``u_slab_table``, VDD 1.00%).
 
 Deliverables
 ------------

@@ -88,3 +88,5 @@ quinag_encap-r16,quinag_encap,eco round 1 (three sessions),-1.1,-1.1,0.7,,0,,de2
 quinag_encap-r16,quinag_encap,final (eco round 2),14.3,0.0,6.1,0,0,,de2697d (425 hold and 3 slew buffers and 1 split driver; second session 0 markers after 7 passes; make view-hold PASS: outputs 0.69 to 1.44 ps worse at FF and 0.10 to 0.93 ps at SS; flat timing clock-groups floorplan-checks scan-shift PASS),
 quinag_encap-r16,quinag_encap,signoff (make signoff-top with --record),14.3,0.0,6.1,0,0,2769.6,de2697d (SIGNOFF PASS 29; power 116.58 mW; IR drop 1.14%; worst data slew 0.3194 ns),1398
 quinag_encap_eco-r7,quinag_encap,eco_hold on quinag_encap-r16 with encap_pipe_eco-r5 and its signoff,14.2,0.0,8.5,0,0,2773.3,de2697d (37 hold buffers; router 0 markers after 4 passes; flat timing PASS; view-hold-eco FAIL at SS: 168 header outputs up to 0.43 ps better; SIGNOFF PASS 29 with --record: setup +14.2 ps SS; hold +8.5 ps FF; 2773.3 um2),
+encap_pipe_eco-r6,encap_pipe,ECO signoff,112.1,0.0,9.6,0,0,3720.5,8fb97f0: encap_pipe_eco-r5's layout with views whose early tables at the 512 header data outputs take the early path's own load growth (SIGNOFF PASS 28 with --record; figures equal eco-r5's),653
+quinag_encap_eco-r8,quinag_encap,eco_hold on quinag_encap-r16 with encap_pipe_eco-r6 and its signoff,14.2,0.0,8.4,0,0,2773.3,8fb97f0 (37 hold buffers; router 0 markers after 4 passes; flat timing PASS; view-hold-eco PASS: outputs 0.69 to 1.49 ps worse at FF and 0.02 to 1.03 ps at SS; SIGNOFF PASS 29 with --record),1435

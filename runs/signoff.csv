@@ -66,7 +66,7 @@ quinag_encap_eco,core_area_um2,152261
 quinag_encap_eco,die_area_um2,154086
 quinag_encap_eco,excepted_endpoints,48
 quinag_encap_eco,exceptions,4
-quinag_encap_eco,hold_slack_ns,0.008499
+quinag_encap_eco,hold_slack_ns,0.008372
 quinag_encap_eco,latency_spread_cycles,0
 quinag_encap_eco,period_ns,1
 quinag_encap_eco,power_mw,116.804

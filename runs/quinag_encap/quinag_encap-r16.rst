@@ -181,5 +181,51 @@ checkout's lock comparison passed first). Setup +14.2 ps at SS
 2,773.35 um2, 116.80 mW, IR drop 1.14%. Its rows replace run
 quinag_encap_eco-r6's in runs/signoff.csv. ``make subsystem-goals`` and
 ``make handoff`` had not run on these layouts when this was written. The cause of the
-optimistic reading of the ECO partition's views, which the baseline's views
-do not show on the same top, has not been examined.
+optimistic reading of the ECO partition's views was found in the next
+session: runs/encap_pipe/encap_pipe_eco-r6.rst.
+
+ECO top on r16 with eco-r6's views
+----------------------------------
+
+``make eco-top`` (run quinag_encap_eco-r8, 06:59 to 08:01 UTC on 2026-12-27,
+commit 8fb97f0) on r16's final database with run encap_pipe_eco-r6: the
+layout of eco-r5 with views whose early tables at the 512 header data
+outputs take the early path's own growth with the load. The ECO top's stage
+reads the views, so it ran again; its flat hold repair gave what it gave in
+eco-r7: flat timing read hold -0.7 ps at FF before the repair (``u_pipe3``),
+37 hold buffers, 74 nets routed again, 0 router markers after 4 passes (92,
+58, 58, 0). ``make flat-timing-eco``: FLAT TIMING PASS (func at FF: hold
++8.1 ps, setup +221.0 ps; func at SS: setup +14.2 ps, hold +14.9 ps; shift:
+hold +10.0 ps at FF, +24.9 ps at SS).
+
+``make view-hold-eco`` (08:02 to 08:18 UTC): **VIEW HOLD PASS** at both
+corners. Every one of the 2,392 partition output paths reads hold worse
+through the views than flat: 0.69 to 1.49 ps at FF (median 0.87 ps; most
+worse ``hdr0_data[508]``) and 0.02 to 1.03 ps at SS (median 0.30 ps; most
+worse ``hdr2_data[503]``), none better. Inputs read 1.19 to 51.15 ps worse
+at FF and 2.10 to 85.88 ps worse at SS (``u_pipe3/wr_data[35]``), none
+better.
+
+``make eco-signoff`` with ``--record`` on eco-r6 (06:59 to 07:47 UTC, 4
+cores, beside the ECO top): **SIGNOFF PASS**, 28 passed; the figures it
+recorded equal eco-r5's rows of runs/signoff.csv.
+
+``make eco-top-signoff`` with ``--record`` (08:02 to 08:37 UTC, 12 cores, beside the flat and view checks):
+**SIGNOFF PASS**, 29 checks passed (not applicable: lock, antenna, rebuilt,
+faults, record; the checkout's lock comparison passed first). Setup
++14.2 ps at SS (``site_sel[2]`` to ``pipe3_wr_data[189]``), hold +8.37 ps at
+FF (``u_pipe3/hdr_data[45]`` to ``hdr3_data[45]``), 18,924 cells,
+2,773.35 um2, 116.80 mW, IR drop 1.14%, port register skew 12.7, 11.3 and
+19.6 ps at SS, TT and FF, clock slew 35.2 ps at TT. Of the recorded figures only the hold slack differs from
+eco-r7's (8.37 ps against 8.50 ps): the sign-off times the top through the
+partition's views, whose early tables moved.
+
+``make subsystem-goals`` on r14, r16, eco-r6 and eco-r8: SUBSYSTEM GOALS
+PASS for both. Baseline: 3,974 hold cells (0.220 of release 1.0's 18,090;
+partition 644, top 1,398), 17,420.08 um2 of cells (0.948). ECO: 4,047
+(0.220 of 18,362; partition 653, top 1,435), 17,655.51 um2 (0.949).
+
+``make handoff`` on r14, r16, eco-r6 and eco-r8 (08:37 to 08:54 UTC):
+each of the eight self-contained SDCs read back with worst slacks equal to
+those of the project's SDC at the slow, typical and fast corners, and the
+views were copied into build/handoff.

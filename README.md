@@ -47,14 +47,14 @@ quinag_encap-r5):
 The partition's figures come from run encap_pipe-r14 (every output's buffer
 at its pin, flow of commit c62c73f, `make signoff-partition` with
 `--record`, record runs/encap_pipe/encap_pipe-r14.rst), and the fill-byte
-ECO's from run encap_pipe_eco-r5 on its layout (commit f914307, `make
-eco-signoff` with `--record`, record runs/encap_pipe/encap_pipe_eco-r5.rst).
-The top's figures come from run quinag_encap-r16, laid out on r14's views
-(`make signoff-top` with `--record`, record
-runs/quinag_encap/quinag_encap-r16.rst). The ECO top's rows come from run
-quinag_encap_eco-r6, on the earlier top r15 and partition ECO eco-r3 (layout
-of commit cae2752, `make eco-top-signoff` with `--record`); the ECO top on
-r16 is not yet signed off (section Status). Rows that name
+ECO's from run encap_pipe_eco-r6: the layout of run eco-r5 on r14 (commit
+f914307), with the views of commit 8fb97f0 (`make eco-signoff` with
+`--record`, whose figures equal eco-r5's; records
+runs/encap_pipe/encap_pipe_eco-r5.rst and encap_pipe_eco-r6.rst). The top's
+figures come from run quinag_encap-r16, laid out on r14's views (`make
+signoff-top` with `--record`, record runs/quinag_encap/quinag_encap-r16.rst),
+and the ECO top's from run quinag_encap_eco-r8, r16 with eco-r6 (`make
+eco-top-signoff` with `--record`, record in the same file). Rows that name
 r11, r15 or eco-r3 are those runs' figures, signed off the same way. Figures in
 parentheses are earlier runs' of the same level, as named: the partition's
 r10 and eco-r2 and the top's r14 and eco-r5 are the layouts of release 1.1,
@@ -70,8 +70,8 @@ on the RTL before commit 386fb62.
 | Partition layers | M1 to M6 | signals on M2 to M6, power pins on M6, no DRC or router marker | encap_pipe-r14 |
 | Partition IR drop | 1.0% of the 2.5% | 0.37% at 24.75 mW (r11: 0.49%) | encap_pipe-r14 |
 | Partition port register skew | within 50 ps | 27.5 ps at SS, 24.7 ps at TT, 22.8 ps at FF in func, `hdr_data[33]` (r11: 17.9 ps at SS) | encap_pipe-r14 |
-| ECO cell area | at most 1.03 times the baseline | 1.0145 (3,720.54 against 3,662.63 um2; eco-r3 on r11: 1.0121) | encap_pipe_eco-r5 |
-| ECO timing | slack 0 or more | setup +112.1 ps at SS, `core_rst_n` to `u_input.write_valid`; hold +9.6 ps at FF, `record_data[104]` to `record_bytes[104]` (eco-r3: +104.2 ps, +10.0 ps) | encap_pipe_eco-r5 |
+| ECO cell area | at most 1.03 times the baseline | 1.0145 (3,720.54 against 3,662.63 um2; eco-r3 on r11: 1.0121) | encap_pipe_eco-r6 |
+| ECO timing | slack 0 or more | setup +112.1 ps at SS, `core_rst_n` to `u_input.write_valid`; hold +9.6 ps at FF, `record_data[104]` to `record_bytes[104]` (eco-r3: +104.2 ps, +10.0 ps) | encap_pipe_eco-r6 |
 | SRAM clock advance | 70 to 120 ps at SS, 35 ps or more at FF | partition 81.6 to 96.2 ps at SS, 41.5 to 58.5 ps at FF; top 86.2 to 94.1 ps at SS, 91.7 to 96.8 ps at FF (r14: 83.8 to 97.8 and 92.3 to 98.5 ps) | encap_pipe-r8, quinag_encap-r15 |
 | SRAM power | 3 mW each | 3 mW each with `macro_mw` at both levels | encap_pipe-r8, quinag_encap-r11 |
 | SLVT share | at most 28% per level | 0% at both levels | encap_pipe-r8, quinag_encap-r11 |
@@ -90,36 +90,38 @@ on the RTL before commit 386fb62.
 | Flat timing, both levels | met at all four sites | met: func at FF +6.8 ps hold, +221.4 ps setup; func at SS +14.3 ps setup, +14.9 ps hold; shift +10.0 ps hold at FF (r15: +6.8, +29.9, +7.5 ps) | `make flat-timing` on quinag_encap-r16 and encap_pipe-r14 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 78 lines and 21 branches, top 387 and 189) | encap_pipe-r14, quinag_encap-r15 |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 30 and 20; top 29 and 20 (30 and 20 with the fill-byte patch); the top's survivor is the spare profile bit `u_pipe0.u_input.write_data[231]` stuck at 0, which no output shows | encap_pipe-r14, quinag_encap-r15, quinag_encap_eco-r6 |
-| ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +29.4 ps at SS, the top's path; hold +10.0 ps at FF, `ptr0_addr[4]` to `pipe0_ptr_addr[4]`; flat func at FF +8.1 ps hold (+6.9 ps before its repair), func at SS +29.4 ps setup, shift +10.7 ps hold at FF (eco-r5: +36.2, +10.1, +10.3 ps) | quinag_encap_eco-r6, `make flat-timing-eco` |
-| ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 18 cells added (eco-r5: 51 hold buffers); no router marker, DRC and LVS pass; IR drop 1.14% at 116.76 mW | quinag_encap_eco-r6 |
-| Subsystem hold cells and cell area (release 1.1 goals) | at most half of release 1.0's hold buffers, at most 0.97 times its cell area | baseline 4,087 hold cells (0.226 of 18,090), 17,455.16 um2 (0.950); ECO 4,121 (0.224 of 18,362), 17,675.64 um2 (0.950) | `make subsystem-goals` on encap_pipe-r11, quinag_encap-r15, encap_pipe_eco-r3, quinag_encap_eco-r6 |
-| Sign-off | SIGNOFF PASS at every level, and every check of the project's own passing | not met. On the mended RTL the partition r14, its ECO eco-r5 and the top r16 laid out on r14's views give SIGNOFF PASS with `--record` (28, 28 and 29 checks), and `make view-hold` passes on r16; the ECO top on r16 (eco-r7) also gives SIGNOFF PASS, but `make view-hold-eco` fails on it at SS (signoff/pending). Release 1.1 is not signed off: `make view-hold` fails in it, and its RTL loses table writes around a core reset | encap_pipe-r14, encap_pipe_eco-r5, quinag_encap-r16, quinag_encap_eco-r6, release-1.1 |
+| ECO top timing | slack 0 or more, flat timing met at all four sites | sign-off setup +14.2 ps at SS, `site_sel[2]` to `pipe3_wr_data[189]`; hold +8.4 ps at FF, `u_pipe3/hdr_data[45]` to `hdr3_data[45]`; flat func at FF +8.1 ps hold (-0.7 ps before its repair), func at SS +14.2 ps setup, shift +10.0 ps hold at FF (eco-r6 on r15: +29.4, +8.1, +10.7 ps) | quinag_encap_eco-r8, `make flat-timing-eco` |
+| ECO top layout | baseline's outline, pins, clock tree kept | frozen: 0 changes; 37 hold buffers added (eco-r6 on r15: 18 cells); no router marker, DRC and LVS pass; IR drop 1.14% at 116.80 mW | quinag_encap_eco-r8 |
+| Subsystem hold cells and cell area (release 1.1 goals) | at most half of release 1.0's hold buffers, at most 0.97 times its cell area | baseline 3,974 hold cells (0.220 of 18,090), 17,420.08 um2 (0.948); ECO 4,047 (0.220 of 18,362), 17,655.51 um2 (0.949) (r15 and eco-r6: 4,087 and 4,121) | `make subsystem-goals` on encap_pipe-r14, quinag_encap-r16, encap_pipe_eco-r6, quinag_encap_eco-r8 |
+| Sign-off | SIGNOFF PASS at every level, and every check of the project's own passing | met on the current layouts, built step by step across sessions: the partition r14, its ECO eco-r6, the top r16 and the ECO top eco-r8 give SIGNOFF PASS with `--record` (28, 28, 29 and 29 checks), and `make flat-timing`, `make flat-timing-eco`, `make view-hold`, `make view-hold-eco`, `make clock-groups`, `make scan-shift`, `make floorplan-checks`, `make fourstate` and `make subsystem-goals` pass on them. No release has been built on the mended RTL; release 1.1 is not signed off (`make view-hold` fails in it, and its RTL loses table writes around a core reset) | encap_pipe-r14, encap_pipe_eco-r6, quinag_encap-r16, quinag_encap_eco-r8, release-1.1 |
 
 ## Status
 
-The design is not signed off in full. On the RTL of commit 386fb62, which
-mended two faults that lost table writes around a core reset and gave the
-crossing paths between `axi_clk` and `core_clk` a 20 ps clock pin offset,
-three levels give SIGNOFF PASS with `--record` on their current layouts: the
-partition (run encap_pipe-r14, whose output buffers stand at their pins), its
-fill-byte ECO (run encap_pipe_eco-r5) and the top laid out on r14's views
-(run quinag_encap-r16, record runs/quinag_encap/quinag_encap-r16.rst). `make
-view-hold` passes on r16: every partition output reads hold 0.69 to 1.44 ps
-worse through the views than flat at FF and 0.10 to 0.93 ps worse at SS,
-none better. `make flat-timing`, `make clock-groups`, `make scan-shift` and
-`make floorplan-checks` pass on r16. The ECO top on r16 with eco-r5 passes
-`make flat-timing-eco`, but `make view-hold-eco` fails on it at SS: 168
-header outputs read up to 0.43 ps better through eco-r5's views than flat,
-against the check's 0.05 ps (signoff/pending, row `project:view-hold`). That
-ECO top, run quinag_encap_eco-r7, gives SIGNOFF PASS with `--record`
-(setup +14.2 ps at SS, hold +8.5 ps at FF; record
-runs/quinag_encap/quinag_encap-r16.rst); its table rows above still give
-the earlier ECO top eco-r6. `make subsystem-goals` and `make handoff` have
-not run on these layouts.
-So the sign-off target of the table above, which also asks every check of
-the project's own to pass, is not met. No release has been built on the
-mended RTL. Release 1.1 (commit fd70a9f) is not signed off either: its RTL
-has both faults, and `make view-hold` fails in it.
+The current layouts are signed off level by level, and every check of the
+project's own passes on them. On the RTL of commit 386fb62, which mended two
+faults that lost table writes around a core reset and gave the crossing
+paths between `axi_clk` and `core_clk` a 20 ps clock pin offset, four levels
+give SIGNOFF PASS with `--record`: the partition (run encap_pipe-r14, whose
+output buffers stand at their pins), its fill-byte ECO (run
+encap_pipe_eco-r6, the layout of run eco-r5 with the views of commit
+8fb97f0), the top laid out on r14's views (run quinag_encap-r16) and the ECO
+top on r16 with eco-r6 (run quinag_encap_eco-r8; records
+runs/quinag_encap/quinag_encap-r16.rst and the partition's run records).
+`make view-hold` passes on r16 and `make view-hold-eco` on eco-r8: every
+partition output reads hold worse through the views than flat, 0.69 to
+1.44 ps at FF and 0.10 to 0.93 ps at SS in r16, 0.69 to 1.49 ps and 0.02 to
+1.03 ps in eco-r8, none better. `make flat-timing`, `make flat-timing-eco`,
+`make clock-groups`, `make scan-shift`, `make floorplan-checks`, `make
+fourstate` and `make subsystem-goals` pass on these layouts, and `make
+handoff` ran on them: each of its eight self-contained SDCs read back with
+worst slacks equal to the project's SDC at SS, TT and FF. signoff/pending is
+empty.
+
+These layouts were built in steps over several sessions, each stage rerun
+when its inputs changed, not by one `make signoff` from an empty build
+folder. No release has been built on the mended RTL. Release 1.1 (commit
+fd70a9f) is not signed off: its RTL has both faults, and `make view-hold`
+fails in it.
 
 Release 1.0 is made, at commit 020302e, from one `make signoff` in a clean
 checkout with an empty build folder (section Release 1.0). Release 1.1 is
@@ -271,7 +273,7 @@ all four sites in both modes at SS and FF (func hold at FF +5.8 ps and
 +10.3 ps, the worst figures), and `make clock-groups` (13.3 ps at SS,
 13.9 ps at FF), `make scan-shift`, `make floorplan-checks`, `make
 fourstate` and `make subsystem-goals` pass. `make view-hold` and `make
-view-hold-eco` fail, as signoff/pending lists in the project's row
+view-hold-eco` fail, as signoff/pending then listed in the project's row
 `project:view-hold` (5.26 ps worse than flat timing at FF on `scan_out[9]`,
 1.25 ps and 1.38 ps better at SS), so `make signoff` ended with the list of
 those two failed steps. `make handoff` ran whole inside the build.
@@ -419,8 +421,11 @@ Open for release 1.1:
   1.25 ps (1.38 ps in the ECO top). Three forms of the views were tried
   (constant shift, derates once with no output capacitance, anchored
   tables); what remains is the one-load table against the wires around
-  each port. It stands in signoff/pending as the project's row
-  `project:view-hold`, with these figures.
+  each port. It stood in signoff/pending as the project's row
+  `project:view-hold`, with these figures. On the current layouts both
+  checks pass (section Status): each output's buffer now stands at its pin,
+  and outputs launched by more than one register get early tables of their
+  own growth with the load.
 - The first ECO round's router stops on a partition pin without access
   point (DRT-1231, `u_pipe3/wr_data[248]`) in every build from these inputs,
   and the round runs again in a new session: 24 minutes of the chain.
