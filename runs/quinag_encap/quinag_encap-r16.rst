@@ -220,6 +220,11 @@ FF (``u_pipe3/hdr_data[45]`` to ``hdr3_data[45]``), 18,924 cells,
 eco-r7's (8.37 ps against 8.50 ps): the sign-off times the top through the
 partition's views, whose early tables moved.
 
+Excerpts: quinag_encap_eco-r8-setup-func-SS.txt, quinag_encap_eco-r8-hold-func-FF.txt
+and the shift pair beside them (scripts/path_excerpts.py), the two
+``make view-hold-eco`` reports quinag_encap_eco-r8-view-hold-FF.txt and
+-SS.txt, and the picture quinag_encap_eco-r8-final.png.
+
 ``make subsystem-goals`` on r14, r16, eco-r6 and eco-r8: SUBSYSTEM GOALS
 PASS for both. Baseline: 3,974 hold cells (0.220 of release 1.0's 18,090;
 partition 644, top 1,398), 17,420.08 um2 of cells (0.948). ECO: 4,047
