@@ -71,7 +71,10 @@ inputs' hash had changed) and found no output launched by more than one
 register; its three Liberty views, insertion files, LEF and Verilog are byte
 for byte those of run encap_pipe-r14. The ECO partition's views stage found
 512 such outputs (the header data outputs) at each corner. No other stage
-ran.
+ran. The top's views stage (run quinag_encap-r16) ran again inside ``make
+eco-top`` and also found none; its views, written again by hand with the
+script of commit 7dee5a7 from the same database, are byte for byte the
+same.
 
 Views against flat timing
 -------------------------
