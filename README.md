@@ -185,7 +185,8 @@ commit 386fb62 took 29 min 40 s, both beside other builds on the machine
 (load averages of 4 to 14). At commit 38dfd54 it passed the same way in
 29 min 33 s (100 tests) with no other build on the machine. At commit
 35d005f it passed the same way with `CI_JOBS=2` in 18 min 47 s (100 tests),
-beside the partition's layout run (load averages of 7 to 11). The function
+beside the partition's layout run (load averages of 7 to 11), and at
+commit 9b27412 in 19 min 26 s (100 tests), beside a few short runs. The function
 runs, now with coverage, took
 1,420 s against 963 s, and the top's floorplan and pins stages 30 s. An
 empty environment lacks /usr/local/bin, where the image keeps signoff,
